@@ -305,9 +305,12 @@ module dmi_lane #(
 
   always_comb begin
     start_0 = VALUE_W'(stage_base) <<< 9;
-    start_1 = (DELTA0_W'(stage_term) <<< 3) - (DELTA0_W'(stage_slope) <<< 3) + DELTA0_W'(stage_slope);
-    start_2 = (DELTA1_W'(stage_step) <<< 4) - (DELTA1_W'(stage_slope) <<< 3) - (DELTA1_W'(stage_slope) <<< 1);
-    start_3 = (DELTA2_W'(stage_slope) <<< 3) - (DELTA2_W'(stage_slope) <<< 1);
+    start_1 = DELTA0_W'(dmi_pkg::prefix_add3(64'(DELTA0_W'(stage_term) <<< 3), ~64'(DELTA0_W'(stage_slope) <<< 3),
+                                             64'(DELTA0_W'(stage_slope)), 1'b1, 1'b0, 1'b1));
+    start_2 = DELTA1_W'(dmi_pkg::prefix_add3(64'(DELTA1_W'(stage_step) <<< 4), ~64'(DELTA1_W'(stage_slope) <<< 3),
+                                             ~64'(DELTA1_W'(stage_slope) <<< 1), 1'b1, 1'b1, 1'b1));
+    start_3 = DELTA2_W'(dmi_pkg::prefix_add(64'(DELTA2_W'(stage_slope) <<< 2), 64'(DELTA2_W'(stage_slope) <<< 1),
+                                            1'b0, 1'b1));
   end
 
   // ==========================================================================

@@ -115,4 +115,17 @@ package dmi_pkg;
     return half_sum ^ {group_generate[62:0], carry_in};
   endfunction
 
+  // Three-operand sum: one carry-save level ahead of the prefix network. The
+  // low bit of the carry word is free, so a second carry-in goes there.
+  function automatic logic [63:0] prefix_add3(input logic [63:0] a, input logic [63:0] b,
+                                              input logic [63:0] c, input logic carry_in_0,
+                                              input logic carry_in_1, input bit dense);
+    logic [63:0] save_sum;
+    logic [63:0] save_carry;
+
+    save_sum   = a ^ b ^ c;
+    save_carry = {(a[62:0] & b[62:0]) | (a[62:0] & c[62:0]) | (b[62:0] & c[62:0]), carry_in_1};
+    return prefix_add(save_sum, save_carry, carry_in_0, dense);
+  endfunction
+
 endpackage
