@@ -335,37 +335,37 @@ later start on that set is refused.
 7.1 Release timing
 ------------------
 
-After a release, ``s_axis_tready`` rises once the ``clk_acq`` side and its copy of the core reset
-have both been released, and the core side leaves reset through its own synchroniser and reset
-copies. The cycles are given in the following table. Edges are rising edges of the named clock,
-counted from the first one after the reset input rises, which is edge 1. When both resets are
-asserted, the later release counts. In silicon a release that falls within a synchroniser flop's
-recovery window can be seen one edge later. The figures hold at any ``clk_core`` frequency up to
-140 MHz, and not in scan mode, which bypasses the synchronisers.
+``s_axis_tready`` stays low until both resets are released and synchronised. The ``clk_acq`` side
+leaves an acquisition reset with its copy of the core reset asserted, and that copy is released only
+after it has sampled ``rst_core_n`` high, so the order in which the two resets are released does
+not matter. ``s_axis_tready`` rises at the later of edge 5 after ``rst_acq_n`` rises and edge 3
+after ``rst_core_n`` rises. The core side leaves reset through its own synchroniser and reset copies.
 
-=======================================================  ============  ======
-Event                                                    Clock         Edge
-=======================================================  ============  ======
-``s_axis_tready`` rises                                  ``clk_acq``   3
-first word accepted, if offered from the first cycle     ``clk_acq``   4
-core registers leave reset                               ``clk_core``  3
-decoder first samples the FIFO write pointer             ``clk_core``  4
-decoder takes a word written before edge 4               ``clk_core``  7
-a packet error in that word sets ``status_cfg_error``    ``clk_core``  8
-=======================================================  ============  ======
+The cycles are given in the following table. Edges are rising edges of the named clock, counted
+from the first one after the named reset input rises, which is edge 1. In silicon a release that
+falls within a synchroniser flop's recovery window can be seen one edge later. The figures hold at
+any ``clk_core`` frequency up to 140 MHz, and not in scan mode, which bypasses the synchronisers.
+
+=======================================================  ==============  ============  ======
+Event                                                    Counted from    Clock         Edge
+=======================================================  ==============  ============  ======
+``s_axis_tready`` rises                                  ``rst_acq_n``   ``clk_acq``   5
+first word accepted, if offered from the first cycle     ``rst_acq_n``   ``clk_acq``   6
+``s_axis_tready`` rises                                  ``rst_core_n``  ``clk_acq``   3
+first word accepted, if offered from the first cycle     ``rst_core_n``  ``clk_acq``   4
+core registers leave reset                               ``rst_core_n``  ``clk_core``  3
+decoder first samples the FIFO write pointer             ``rst_core_n``  ``clk_core``  4
+decoder takes a word written before edge 4               ``rst_core_n``  ``clk_core``  7
+a packet error in that word sets ``status_cfg_error``    ``rst_core_n``  ``clk_core``  8
+=======================================================  ==============  ============  ======
 
 A word written later is taken at the third ``clk_core`` edge after the first edge that samples its
-write pointer. At the nominal clocks the first word is written at ``clk_acq`` edge 4, which comes
-after ``clk_core`` edge 4, so the crossing sets the time. The core-side figures of the table show
-at the ports only when the first word is written before ``clk_core`` edge 4, which holds for every
-phase once the ``clk_core`` period exceeds 13.4 ns (a third of four ``clk_acq`` cycles). ``m_axis_tvalid`` stays low after a core reset until a frame started after the
-release has its first beat ready, and a beat can be accepted from the first cycle in which
+write pointer. At the nominal clocks the first word after a core reset alone is written at
+``clk_acq`` edge 4, which comes after ``clk_core`` edge 4, so the crossing sets the time. The
+core-side figures of the table show at the ports only when the first word is written before
+``clk_core`` edge 4. After a core reset alone this holds for every phase once the ``clk_core``
+period exceeds 13.4 ns (a third of four ``clk_acq`` cycles). After both resets released together
+the first word is written at ``clk_acq`` edge 6, and the period must exceed 20 ns (a third of six
+``clk_acq`` cycles). ``m_axis_tvalid`` stays low after a core reset until a frame started after
+the release has its first beat ready, and a beat can be accepted from the first cycle in which
 ``m_axis_tvalid`` is high.
-
-One case departs from this section. When ``rst_acq_n`` is released while ``rst_core_n`` is still
-low, ``s_axis_tready`` is high for two ``clk_acq`` cycles, because the ``clk_acq`` copy of the core
-reset (``u_core_reset_acq``) is cleared to "not in reset" with its own domain and needs two edges
-to sample the core reset. A word accepted then is written into the FIFO while the core is in
-reset. The fix, a copy that starts as "in reset", changes the edges of the table after an
-acquisition reset and is not made in this release of the RTL. The testbench has no run of this
-order of releases.

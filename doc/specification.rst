@@ -601,6 +601,9 @@ and each macro row takes its own registered copy of the synchronised reset, so c
 leave reset on the third ``clk_core`` edge after ``rst_core_n`` rises; ``scan_mode`` bypasses the
 copies as it does the synchronisers. Each domain also keeps a copy
 of the other domain's reset through a ``dmi_sync`` of two flops, which acts as a synchronous clear.
+The ``clk_acq`` copy carries "core running" and resets to 0, so it leaves an acquisition reset
+asserted and is released only once it has sampled ``rst_core_n`` high. This holds
+``s_axis_tready`` low in either order of release.
 ``s_axis_tready`` is low while either reset or either copy is asserted, and ``m_axis_tvalid`` is
 low while the core is in reset. The effect of each reset is given in the following table.
 

@@ -35,6 +35,7 @@ module dmi
   logic rst_acq_sync_n;
   logic acq_reset_sync;
   logic acq_reset_core;
+  logic core_running_sync;
   logic core_reset_sync;
   logic core_reset_acq;
 
@@ -62,14 +63,19 @@ module dmi
     .q     (acq_reset_sync)
   );
 
+  // The copy carries "core running" and so leaves an acquisition reset as
+  // "core in reset". The write side then waits until it has sampled the core
+  // reset, which may still be asserted.
   dmi_sync #(
     .STAGES (2)
   ) u_core_reset_acq (
     .clk   (clk_acq),
     .rst_n (rst_acq_sync_n),
-    .d     (~rst_core_n),
-    .q     (core_reset_sync)
+    .d     (rst_core_n),
+    .q     (core_running_sync)
   );
+
+  assign core_reset_sync = ~core_running_sync;
 
   assign acq_reset_core = scan_mode ? ~rst_acq_n : acq_reset_sync;
   assign core_reset_acq = scan_mode ? ~rst_core_n : core_reset_sync;

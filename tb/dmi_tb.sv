@@ -636,23 +636,55 @@ module dmi_tb;
     end
   end
 
-  // input side after a release: s_axis_tready rises at the third clk_acq edge
-  // after the later of the two resets rises, so a waiting word goes at the fourth
-  localparam int READY_EDGE = 3;
+  // input side after a release: s_axis_tready rises at the later of the fifth
+  // clk_acq edge after rst_acq_n rises and the third after rst_core_n rises, so
+  // a waiting word goes one edge later
+  localparam int ACQ_READY_EDGE  = 5;
+  localparam int CORE_READY_EDGE = 3;
+  localparam int EDGE_COUNT_LIMIT = 1000;
 
-  int acq_edges_released = READY_EDGE + 1;
+  int acq_edges_after_acq = EDGE_COUNT_LIMIT;
+  int acq_edges_after_core = EDGE_COUNT_LIMIT;
+  bit ready_seen = 1'b1;
+  bit accept_seen = 1'b1;
 
   always @(posedge clk_acq) begin
-    if (!rst_core_n || !rst_acq_n) begin
-      acq_edges_released = 0;
+    if (!rst_acq_n) begin
+      acq_edges_after_acq = 0;
+      ready_seen = 1'b0;
+      accept_seen = 1'b0;
     end
-    else if (acq_edges_released <= READY_EDGE) begin
-      acq_edges_released++;
-      if (core_started && !scan_mode && acq_edges_released <= READY_EDGE && s_axis_tready) begin
-        fail($sformatf("s_axis_tready high at clk_acq edge %0d after the release", acq_edges_released));
+    else if (acq_edges_after_acq < EDGE_COUNT_LIMIT) begin
+      acq_edges_after_acq++;
+    end
+    if (!rst_core_n) begin
+      acq_edges_after_core = 0;
+      ready_seen = 1'b0;
+      accept_seen = 1'b0;
+    end
+    else if (acq_edges_after_core < EDGE_COUNT_LIMIT) begin
+      acq_edges_after_core++;
+    end
+
+    if (core_started && !scan_mode && rst_acq_n && rst_core_n && !accept_seen && s_axis_tvalid && s_axis_tready) begin
+      accept_seen = 1'b1;
+      $display("- first word accepted at clk_acq edge %0d after rst_acq_n, %0d after rst_core_n",
+               acq_edges_after_acq, acq_edges_after_core);
+    end
+    if (core_started && !scan_mode && rst_acq_n && rst_core_n && !ready_seen) begin
+      if (s_axis_tready) begin
+        ready_seen = 1'b1;
+        $display("- s_axis_tready rose at clk_acq edge %0d after rst_acq_n, %0d after rst_core_n",
+                 acq_edges_after_acq - 1, acq_edges_after_core - 1);
       end
-      if (core_started && !scan_mode && acq_edges_released == READY_EDGE + 1 && !s_axis_tready) begin
-        fail($sformatf("s_axis_tready low at clk_acq edge %0d after the release", acq_edges_released));
+      if (s_axis_tready && (acq_edges_after_acq <= ACQ_READY_EDGE || acq_edges_after_core <= CORE_READY_EDGE)) begin
+        fail($sformatf("s_axis_tready rose at clk_acq edge %0d after rst_acq_n, %0d after rst_core_n",
+                        acq_edges_after_acq - 1, acq_edges_after_core - 1));
+      end
+      if (!s_axis_tready && acq_edges_after_acq > ACQ_READY_EDGE && acq_edges_after_core > CORE_READY_EDGE) begin
+        ready_seen = 1'b1;
+        fail($sformatf("s_axis_tready still low after clk_acq edge %0d after rst_acq_n, %0d after rst_core_n",
+                        acq_edges_after_acq - 1, acq_edges_after_core - 1));
       end
     end
   end
@@ -805,6 +837,60 @@ module dmi_tb;
   endtask
 
   // ==========================================================================
+  // Release order
+  // ==========================================================================
+  localparam int ORDER_HOLD_MIN = 40;
+  localparam int ORDER_HOLD_MAX = 200;
+
+  logic [32:0] order_words [$];
+
+  // Releases one reset and holds the other for many clk_acq cycles. With the
+  // core held, the controller offers order_words from the first cycle and none
+  // may be taken until the core reset is released and synchronised. The ready
+  // edges themselves are checked by the input side monitor.
+  task automatic release_in_order(input int first_kind);
+    int hold;
+    int accepted;
+    int first;
+    hold = int'(random_range(ORDER_HOLD_MIN, ORDER_HOLD_MAX));
+    wait_transmit_idle();
+    wait_core_cycles(20);
+    #(random_real(acq_period) + 0.0137);
+    assert_reset(RESET_BOTH);
+    #(reset_length);
+    if (first_kind == RESET_ACQ) begin
+      $display("order: release rst_acq_n, rst_core_n held for %0d clk_acq cycles", hold);
+      rst_acq_n = 1'b1;
+      push_words(order_words, first);
+      accepted = transmit_accepted;
+    end
+    else begin
+      $display("order: release rst_core_n, rst_acq_n held for %0d clk_acq cycles", hold);
+      rst_core_n = 1'b1;
+      monitor_idle = 1'b1;
+    end
+    repeat (hold) @(posedge clk_acq);
+    #(random_real(acq_period) + 0.0137);
+    if (first_kind == RESET_ACQ) begin
+      if (transmit_accepted != accepted) begin
+        fail($sformatf("order: %0d words accepted while rst_core_n was asserted", transmit_accepted - accepted));
+      end
+      rst_core_n = 1'b1;
+      monitor_idle = 1'b1;
+      repeat (CORE_READY_EDGE) @(posedge clk_acq);
+      #0.01;
+      if (transmit_accepted != accepted) begin
+        fail($sformatf("order: %0d words accepted before the core reset was synchronised", transmit_accepted - accepted));
+      end
+    end
+    else begin
+      rst_acq_n = 1'b1;
+    end
+    wait_core_cycles(20);
+    check_status(1'b0, 1'b0, "order: after the release");
+  endtask
+
+  // ==========================================================================
   // Reset sweep
   // ==========================================================================
   localparam int  SWEEP_STEPS = 16;
@@ -914,9 +1000,6 @@ module dmi_tb;
       else if (kind == RESET_BOTH && step < SWEEP_STEPS - 1) begin
         restart_words = start_words;
       end
-      else if (kind == RESET_BOTH) begin
-        fill_section(2, restart_words);
-      end
       $display("sweep %2d: reset %0d at %0.3f ns after word %0d", step, kind, offset, cut);
       // the unknown packet of section 0 set status_cfg_error, and no acquisition reset clears it
       if (kind == RESET_ACQ && step > 0) begin
@@ -972,6 +1055,9 @@ module dmi_tb;
     end
     else begin
       if (kind == RESET_BOTH) begin
+        fill_section(2, order_words);
+        release_in_order(RESET_CORE);
+        release_in_order(RESET_ACQ);
         play_commands(2);
       end
       else begin

@@ -43,7 +43,7 @@ and the specification's uncertainty, on the parasitics that the sign-off command
 | signals on Metal1 to Metal5 | Metal2 to Metal5 | r17 floorplan check |
 | static IR drop <= 24 mV at 1.25 times virus power | sign-off `ir` passes (r15); own maps from the virus run's simulated activity: 15.19 mV VDD, 14.59 mV VSS at 1.25 times (sign-off's own drop 9.66 and 8.86 mV) | r18 on r15's database |
 | supply electromigration at 1.25 times virus power, 125 C | worst margin 46% (TopVia1 under the north VDD taps) | r18 on r15's database |
-| testbench, coverage, gate-level simulation | 12 of 12 runs pass on the RTL; coverage passes (CI); gate level 24 of 24 on r15's netlists | CI, r15 |
+| testbench, coverage, gate-level simulation | 12 of 12 runs pass on the RTL with the release-order fix; coverage passes; gate level 24 of 24 on r15's netlists, before that fix | sign-off bench and coverage groups on the RTL, r15 |
 | mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 and 18 of 20 | mutants run on the RTL of 575cd26's testbench |
 | equivalence, RTL match, crossings, structure, LVS, routing, antennas, grid, DRC | pass | r15 |
 
@@ -58,9 +58,6 @@ What is open, with its figure:
   checked, which catches the synchroniser stuck at 1. For the six others no port sequence shows
   the change; each reason is in signoff/pending, and the sign-off proof left each undecided.
 - Clock skew by the project's clock report: 0.402 ns at the slow corner against 0.2 ns with the designed tree (r17); the balance buffers step by about 0.135 ns, and two SRAM taps ended 0.95 ns ahead of their capture registers (signoff/pending).
-- Reset release order: when `rst_acq_n` is released while `rst_core_n` is still low,
-  `s_axis_tready` is high for two `clk_acq` cycles (doc/interface.rst, section 7.1). The fix is a
-  copy of the core reset that starts as "in reset"; it is not in this RTL.
 - Size: 95,422 cells against the planned 32,000 (the solver alone is about 65,000; the
   specification's unit table gives the parts).
 - IR maps: the project's maps read 3 to 4 mV more than sign-off's at equal power; the cause is
