@@ -866,4 +866,8 @@ fed5c25   lane: value, delta_0 and delta_1 sums through a prefix carry network; 
 575cd26   lane: the Kogge-Stone form of that network in place of the Sklansky form, whose
           fanout raised the lane's mapped delay from 4.92 to 6.33 ns (placement of run r17's
           first synthesis: -1.40 ns)
+660e039   resets: the ``clk_acq`` copy of the core reset carries "core running" and leaves an
+          acquisition reset as asserted; from the release-order defect of the dmi
+          Interface, section 7.1 (``s_axis_tready`` high for two ``clk_acq`` cycles when
+          ``rst_acq_n`` was released while ``rst_core_n`` was still low)
 ========  ==================================================================================
