@@ -102,7 +102,7 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 .PHONY: cts groute route eco eco-corners final gds lef liberty netlist spef sdc views signoff
 
 cts: place
-	$(call stage,cts,$(BUILD)/place.hash $(BACKEND_TCL) flow/cts.tcl flow/clock_trunk.tcl constraints/func.sdc,$(BUILD)/cts.odb,\
+	$(call stage,cts,$(BUILD)/place.hash $(BACKEND_TCL) flow/cts.tcl flow/clock_trunk.tcl flow/clock_loads.tcl constraints/func.sdc,$(BUILD)/cts.odb,\
 	  $(BACKEND) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts.txt
 
@@ -124,7 +124,7 @@ eco: route
 # A second ECO round on parasitics extracted at each corner as sign-off
 # scales them, one corner a session
 eco-corners: eco
-	$(call stage,eco_corners,$(BUILD)/eco.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/corner_spef.tcl flow/eco_corners.tcl,$(BUILD)/eco_corners.odb,\
+	$(call stage,eco_corners,$(BUILD)/eco.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/clock_loads.tcl flow/corner_spef.tcl flow/eco_corners.tcl,$(BUILD)/eco_corners.odb,\
 	  SPEF_STAGE=eco SPEF_CORNER=slow $(BACKEND) flow/corner_spef.tcl && \
 	  SPEF_STAGE=eco SPEF_CORNER=fast $(BACKEND) flow/corner_spef.tcl && \
 	  $(BACKEND) flow/eco_corners.tcl)

@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 # Trunks and register trees
 # ============================================================================
 source flow/clock_trunk.tcl
+source flow/clock_loads.tcl
 write_db $build_dir/cts_tree.odb
 
 set_propagated_clock [all_clocks]
@@ -90,7 +91,7 @@ proc tap_buffers {start end} {
 # Arrival queries crash on a timing graph that is not yet built
 report_worst_slack -max
 set report [open $build_dir/reports/sram_taps.txt w]
-puts $report [format "%-22s %9s %9s %9s %8s  %s" sram capture tap target buffers "tap net"]
+puts $report [format "%-22s %9s %9s %9s %8s %6s  %s" sram capture tap target buffers extra "tap net"]
 set taps {}
 foreach inst $srams {
   set captures [capture_clock_pins $inst]
@@ -127,19 +128,23 @@ foreach inst $srams {
     }
     set net [$input getNet]
   }
-  lappend taps [list $inst $tap_net]
-  puts $report [format "%-22s %9.3f %9.3f %9.3f %8d  %s" [$inst getName] $capture $arrival $target $count [$tap_net getName]]
+
+  # A net one level up can come far ahead of the target (0.95 ns of advance
+  # in run r17), so the chain takes extra buffers for the rest
+  set extra [expr {max(0, int(round(($target - $arrival) / $sram_tap_buffer_delay)))}]
+  lappend taps [list $inst $tap_net $extra]
+  puts $report [format "%-22s %9.3f %9.3f %9.3f %8d %6d  %s" [$inst getName] $capture $arrival $target $count $extra [$tap_net getName]]
 }
 close $report
 
 # Buffers placed by hand, since the estimator refuses edits in this state,
 # evenly along the way, first east or west and then north or south
 foreach tap $taps {
-  lassign $tap inst tap_net
+  lassign $tap inst tap_net extra
   set wrapper [file dirname [$inst getName]]
   set end [tap_end $inst]
   set start [tap_start [$tap_net getFirstOutput]]
-  set count [tap_buffers $start $end]
+  set count [expr {[tap_buffers $start $end] + $extra}]
   lassign $start x0 y0
   lassign $end x1 y1
   set run_x [expr {abs($x1 - $x0)}]
@@ -199,22 +204,7 @@ foreach inst [$block getInsts] {
   set loads [lsort -integer -index 0 $loads]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
-    set name [$inst getName]_split_$group
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign $member x y iterm
-      $iterm connect $branch
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
+    buffer_clock_loads $block $net $cts_root_buffer [$inst getName]_split_$group [lmap member $members {lindex $member 2}]
   }
   incr split
 }

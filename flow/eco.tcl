@@ -23,20 +23,7 @@ if {!$misses} {
   exit
 }
 
-set before [net_snapshot $block]
-remove_fillers
-global_route -start_incremental
-repair_design_all_modes
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
-destroy_touched_wires $block $before eco
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-
-filler_placement $fill_cells
-detailed_route_with_antennas eco
+eco_round $block eco $eco_setup_margin {}
 
 # ============================================================================
 # Reports

@@ -9,6 +9,7 @@
 source flow/settings.tcl
 source flow/backend.tcl
 source flow/eco_nets.tcl
+source flow/clock_loads.tcl
 open_routed_stage $build_dir/eco.odb
 set block [ord::get_db_block]
 
@@ -47,22 +48,7 @@ proc buffer_slow_clock_sinks {block limit master} {
   }
   set count 0
   dict for {name sinks} $slow {
-    set net [$block findNet $name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_sink_$count]
-    set branch [odb::dbNet_create $block clock_sink_${count}_net]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    set sum_x 0
-    set sum_y 0
-    foreach sink $sinks {
-      $sink connect $branch
-      lassign [$sink getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-    $buffer setPlacementStatus PLACED
+    buffer_clock_loads $block [$block findNet $name] $master clock_sink_$count $sinks
     puts "eco_corners: [llength $sinks] registers of $name behind clock_sink_$count"
     incr count
   }
@@ -108,22 +94,10 @@ proc strengthen_macro_input_drivers {block limit master} {
 # ============================================================================
 # Repair
 # ============================================================================
-set before [net_snapshot $block]
-remove_fillers
-global_route -start_incremental
-buffer_slow_clock_sinks $block $clock_sink_slew $clock_sink_buffer
-puts "eco_corners: [strengthen_macro_input_drivers $block $macro_input_slew $macro_input_buffer] macro input drivers made $macro_input_buffer"
-repair_design_all_modes
-repair_timing -setup -setup_margin $corners_setup_margin -max_passes $eco_setup_passes -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
-destroy_touched_wires $block $before eco_corners
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_corners.rpt
-
-filler_placement $fill_cells
-detailed_route_with_antennas eco_corners
+eco_round $block eco_corners $corners_setup_margin {
+  buffer_slow_clock_sinks $block $clock_sink_slew $clock_sink_buffer
+  puts "eco_corners: [strengthen_macro_input_drivers $block $macro_input_slew $macro_input_buffer] macro input drivers made $macro_input_buffer"
+}
 
 # ============================================================================
 # Reports

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_nets.tcl : nets that an ECO round touches
+# eco_nets.tcl : ECO round on a routed database
 # ============================================================================
 
 # Pins and place of every cell, to find the nets that the repair touches
@@ -35,4 +35,26 @@ proc destroy_touched_wires {block before stage} {
     incr touched
   }
   puts "$stage: $touched nets routed again"
+}
+
+# One round: incremental global route around the repair, wires of touched
+# nets destroyed, fill and detailed routing. The edits script runs in the
+# caller's scope ahead of the repair.
+proc eco_round {block stage setup_margin edits} {
+  global eco_setup_passes hold_margin fill_cells build_dir
+  set before [net_snapshot $block]
+  remove_fillers
+  global_route -start_incremental
+  uplevel 1 $edits
+  repair_design_all_modes
+  repair_timing -setup -setup_margin $setup_margin -max_passes $eco_setup_passes -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+
+  destroy_touched_wires $block $before $stage
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$stage.rpt
+
+  filler_placement $fill_cells
+  detailed_route_with_antennas $stage
 }
