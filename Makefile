@@ -178,9 +178,11 @@ handoff: lef liberty
 	  echo "handoff: views/$$view"; \
 	done
 
-# The whole sign-off run, then the project's own checks
+# The whole sign-off run, then the project's own checks. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: views
-	$(SIGNOFF) -j $(THREADS)
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
 
 # ============================================================================

@@ -2,6 +2,7 @@
   "top": "dmi",
   "files": [
     "rtl/dmi_pkg.sv",
+    "rtl/dmi_adder.sv",
     "rtl/dmi_sync.sv",
     "rtl/dmi_copy.sv",
     "rtl/dmi_reset_sync.sv",

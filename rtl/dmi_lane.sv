@@ -280,6 +280,36 @@ module dmi_lane #(
   logic signed [TERM_W-1:0]  stage_step;
   logic signed [RING0_W-1:0] stage_base;
   logic                      setup_stage;
+  logic signed [SLOPE_W-1:0] slope_sum;
+  logic signed [TERM_W-1:0]  term_sum;
+  logic signed [TERM_W-1:0]  step_sum;
+
+  dmi_adder #(.WIDTH(SLOPE_W), .OPERANDS(4)) u_slope_add (
+    .a        (SLOPE_W'(source[2])),
+    .b        (SLOPE_W'(source[3])),
+    .c        (~(SLOPE_W'(source[1]) <<< 1)),
+    .d        (SLOPE_W'(source[0]) <<< 1),
+    .carry_in (3'b001),
+    .sum      (slope_sum)
+  );
+
+  dmi_adder #(.WIDTH(TERM_W), .OPERANDS(4)) u_term_add (
+    .a        (TERM_W'(source[1])),
+    .b        (~TERM_W'(source[0])),
+    .c        (TERM_W'(source[2]) <<< 3),
+    .d        (~TERM_W'(source[2])),
+    .carry_in (3'b011),
+    .sum      (term_sum)
+  );
+
+  dmi_adder #(.WIDTH(TERM_W), .OPERANDS(3)) u_step_add (
+    .a        (TERM_W'(source[1])),
+    .b        (~TERM_W'(source[0])),
+    .c        (~TERM_W'(source[2])),
+    .d        ('0),
+    .carry_in (3'b011),
+    .sum      (step_sum)
+  );
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -289,9 +319,9 @@ module dmi_lane #(
       stage_base  <= '0;
       setup_stage <= 1'b0;
     end else begin
-      stage_slope <= SLOPE_W'(source[2]) + SLOPE_W'(source[3]) - (SLOPE_W'(source[1]) <<< 1) + (SLOPE_W'(source[0]) <<< 1);
-      stage_term  <= source[1] - source[0] + (source[2] <<< 3) - source[2];
-      stage_step  <= source[1] - source[0] - source[2];
+      stage_slope <= slope_sum;
+      stage_term  <= term_sum;
+      stage_step  <= step_sum;
       stage_base  <= source[0];
       setup_stage <= setup_cycle;
     end
@@ -303,15 +333,34 @@ module dmi_lane #(
   logic signed [DELTA1_W-1:0] start_2;
   logic signed [DELTA2_W-1:0] start_3;
 
-  always_comb begin
-    start_0 = VALUE_W'(stage_base) <<< 9;
-    start_1 = DELTA0_W'(dmi_pkg::prefix_add3(64'(DELTA0_W'(stage_term) <<< 3), ~64'(DELTA0_W'(stage_slope) <<< 3),
-                                             64'(DELTA0_W'(stage_slope)), 1'b1, 1'b0, 1'b1));
-    start_2 = DELTA1_W'(dmi_pkg::prefix_add3(64'(DELTA1_W'(stage_step) <<< 4), ~64'(DELTA1_W'(stage_slope) <<< 3),
-                                             ~64'(DELTA1_W'(stage_slope) <<< 1), 1'b1, 1'b1, 1'b1));
-    start_3 = DELTA2_W'(dmi_pkg::prefix_add(64'(DELTA2_W'(stage_slope) <<< 2), 64'(DELTA2_W'(stage_slope) <<< 1),
-                                            1'b0, 1'b1));
-  end
+  assign start_0 = VALUE_W'(stage_base) <<< 9;
+
+  dmi_adder #(.WIDTH(DELTA0_W), .OPERANDS(3)) u_start_1_add (
+    .a        (DELTA0_W'(stage_term) <<< 3),
+    .b        (~(DELTA0_W'(stage_slope) <<< 3)),
+    .c        (DELTA0_W'(stage_slope)),
+    .d        ('0),
+    .carry_in (3'b001),
+    .sum      (start_1)
+  );
+
+  dmi_adder #(.WIDTH(DELTA1_W), .OPERANDS(3)) u_start_2_add (
+    .a        (DELTA1_W'(stage_step) <<< 4),
+    .b        (~(DELTA1_W'(stage_slope) <<< 3)),
+    .c        (~(DELTA1_W'(stage_slope) <<< 1)),
+    .d        ('0),
+    .carry_in (3'b011),
+    .sum      (start_2)
+  );
+
+  dmi_adder #(.WIDTH(DELTA2_W), .OPERANDS(2)) u_start_3_add (
+    .a        (DELTA2_W'(stage_slope) <<< 2),
+    .b        (DELTA2_W'(stage_slope) <<< 1),
+    .c        ('0),
+    .d        ('0),
+    .carry_in (3'b000),
+    .sum      (start_3)
+  );
 
   // ==========================================================================
   // Row coefficient ring
@@ -365,6 +414,37 @@ module dmi_lane #(
     assign insert_3    = shifted_3;
   end
 
+  logic signed [RING0_W-1:0] advance_0;
+  logic signed [RING1_W-1:0] advance_1;
+  logic signed [RING2_W-1:0] advance_2;
+
+  dmi_adder #(.WIDTH(RING0_W), .OPERANDS(2)) u_advance_0_add (
+    .a        (ring0[0]),
+    .b        (RING0_W'(ring1[0])),
+    .c        ('0),
+    .d        ('0),
+    .carry_in (3'b000),
+    .sum      (advance_0)
+  );
+
+  dmi_adder #(.WIDTH(RING1_W), .OPERANDS(2)) u_advance_1_add (
+    .a        (ring1[0]),
+    .b        (RING1_W'(ring2[0])),
+    .c        ('0),
+    .d        ('0),
+    .carry_in (3'b000),
+    .sum      (advance_1)
+  );
+
+  dmi_adder #(.WIDTH(RING2_W), .OPERANDS(2)) u_advance_2_add (
+    .a        (ring2[0]),
+    .b        (RING2_W'(ring3[0])),
+    .c        ('0),
+    .d        ('0),
+    .carry_in (3'b000),
+    .sum      (advance_2)
+  );
+
   always_comb begin
     if (ring_insert) begin
       tail_0 = insert_0;
@@ -372,9 +452,9 @@ module dmi_lane #(
       tail_2 = insert_2;
       tail_3 = insert_3;
     end else if (ring_update) begin
-      tail_0 = ring0[0] + RING0_W'(ring1[0]);
-      tail_1 = ring1[0] + RING1_W'(ring2[0]);
-      tail_2 = ring2[0] + RING2_W'(ring3[0]);
+      tail_0 = advance_0;
+      tail_1 = advance_1;
+      tail_2 = advance_2;
       tail_3 = ring3[0];
     end else begin
       tail_0 = ring0[0];
@@ -417,6 +497,36 @@ module dmi_lane #(
   logic signed [DELTA0_W-1:0] delta_0;
   logic signed [DELTA1_W-1:0] delta_1;
   logic signed [DELTA2_W-1:0] delta_2;
+  logic signed [VALUE_W-1:0]  value_next;
+  logic signed [DELTA0_W-1:0] delta_0_next;
+  logic signed [DELTA1_W-1:0] delta_1_next;
+
+  dmi_adder #(.WIDTH(VALUE_W), .OPERANDS(2)) u_value_add (
+    .a        (value),
+    .b        (VALUE_W'(delta_0)),
+    .c        ('0),
+    .d        ('0),
+    .carry_in (3'b000),
+    .sum      (value_next)
+  );
+
+  dmi_adder #(.WIDTH(DELTA0_W), .OPERANDS(2)) u_delta_0_add (
+    .a        (delta_0),
+    .b        (DELTA0_W'(delta_1)),
+    .c        ('0),
+    .d        ('0),
+    .carry_in (3'b000),
+    .sum      (delta_0_next)
+  );
+
+  dmi_adder #(.WIDTH(DELTA1_W), .OPERANDS(2)) u_delta_1_add (
+    .a        (delta_1),
+    .b        (DELTA1_W'(delta_2)),
+    .c        ('0),
+    .d        ('0),
+    .carry_in (3'b000),
+    .sum      (delta_1_next)
+  );
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -430,9 +540,9 @@ module dmi_lane #(
       delta_1 <= start_2;
       delta_2 <= start_3;
     end else begin
-      value   <= VALUE_W'(dmi_pkg::prefix_add(64'(value), 64'(VALUE_W'(delta_0)), 1'b0, 1'b1));
-      delta_0 <= DELTA0_W'(dmi_pkg::prefix_add(64'(delta_0), 64'(DELTA0_W'(delta_1)), 1'b0, 1'b1));
-      delta_1 <= DELTA1_W'(dmi_pkg::prefix_add(64'(delta_1), 64'(DELTA1_W'(delta_2)), 1'b0, 1'b1));
+      value   <= value_next;
+      delta_0 <= delta_0_next;
+      delta_1 <= delta_1_next;
     end
   end
 

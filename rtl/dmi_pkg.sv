@@ -128,4 +128,17 @@ package dmi_pkg;
     return prefix_add(save_sum, save_carry, carry_in_0, dense);
   endfunction
 
+  // Four-operand sum: two carry-save levels, with a carry-in in the free low
+  // bit of each carry word
+  function automatic logic [63:0] prefix_add4(input logic [63:0] a, input logic [63:0] b,
+                                              input logic [63:0] c, input logic [63:0] d,
+                                              input logic [2:0] carry_in, input bit dense);
+    logic [63:0] save_sum;
+    logic [63:0] save_carry;
+
+    save_sum   = a ^ b ^ c;
+    save_carry = {(a[62:0] & b[62:0]) | (a[62:0] & c[62:0]) | (b[62:0] & c[62:0]), carry_in[2]};
+    return prefix_add3(save_sum, save_carry, d, carry_in[0], carry_in[1], dense);
+  endfunction
+
 endpackage

@@ -7,7 +7,7 @@ RTL_DIR ?= $(ROOT)/rtl
 SEED  ?= 1
 CELLS ?= 300
 
-RTL   := $(addprefix $(RTL_DIR)/,dmi_pkg.sv dmi_copy.sv dmi_clock_gate.sv dmi_flag.sv dmi_lane.sv dmi_fetch.sv dmi_out.sv)
+RTL   := $(addprefix $(RTL_DIR)/,dmi_pkg.sv dmi_adder.sv dmi_copy.sv dmi_clock_gate.sv dmi_flag.sv dmi_lane.sv dmi_fetch.sv dmi_out.sv)
 CASES := $(BUILD)/cases
 # The benches run for well under a second, so the C++ is built unoptimised
 VFLAGS = --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -I$(CASES) \
