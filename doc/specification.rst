@@ -71,6 +71,10 @@ wrappers                                        both      ``dmi_sram_map``, ``dm
 total with ``LANES`` = 2 (``LANES`` = 1)                                                                            37,800 (33,800)  -- (95,357)
 ==============================================  ========  ========================================================  ===============  ===========
 
+The synthesis of run r20 (RTL of commit fa2d5c7, section 16) has 96,317 cells. The lane grows to
+8,723 cells there, because each of its twelve sums is a Kogge-Stone adder of its own, and the other
+units stay within 5% of their r15 counts.
+
 The block is about three times the estimate, and the solver and the pre-scan hold most of the
 difference. At the first full synthesis (run r02) they had 61,766 and 14,778 cells. The parts of
 both units in r15 were counted in the synthesised netlist by sub-instance. Logic at a unit's own
@@ -870,4 +874,12 @@ fed5c25   lane: value, delta_0 and delta_1 sums through a prefix carry network; 
           acquisition reset as asserted; from the release-order defect of the dmi
           Interface, section 7.1 (``s_axis_tready`` high for two ``clk_acq`` cycles when
           ``rst_acq_n`` was released while ``rst_core_n`` was still low)
+be2a0e1   lane: the row-load sums ``start_1`` to ``start_3`` through one carry-save level and
+          the same network; from the setup miss of 0.483 ns, ``stage_slope`` through
+          ``start_1`` into ``delta_0``, in the sign-off run of r17
+fa2d5c7   lane: every sum of the difference stack, the row load, the first stage and the
+          ring in an adder module of its own (``dmi_adder``, kept as a level), since the
+          mapper's area recovery stretched each sum inside the lane to the lane's slowest
+          path; from the placement of run r19 (``delta_0`` to ``value``, -0.408 ns, a chain
+          of 35 cells). Synthesis grows from 95,544 to 96,317 cells.
 ========  ==================================================================================

@@ -27,6 +27,14 @@ set clock_sink_buffer    sg13g2_buf_8
 set macro_input_slew     0.45
 set macro_input_buffer   sg13g2_buf_8
 
+# Useful skew for the registers that still miss setup. One buf_4 on a leaf
+# net adds about 0.13 ns at the slow corner; on run r20's global-route
+# database it moved 31 registers and took setup from -0.601 to -0.468 ns.
+set skew_buffer          sg13g2_buf_4
+set skew_step            0.15
+set skew_room            0.05
+set skew_hold_room       0.10
+
 # Registers that the tree builder hung on an upper net of the tree, far from
 # its driver, get slow clock edges (up to 0.244 ns at the slow corner, 189 ps
 # at the typical one, in r15). Those of one net move behind one new buffer at
@@ -97,6 +105,7 @@ proc strengthen_macro_input_drivers {block limit master} {
 eco_round $block eco_corners $corners_setup_margin {
   buffer_slow_clock_sinks $block $clock_sink_slew $clock_sink_buffer
   puts "eco_corners: [strengthen_macro_input_drivers $block $macro_input_slew $macro_input_buffer] macro input drivers made $macro_input_buffer"
+  puts "eco_corners: [delay_capture_clocks $block $skew_buffer eco_corners_skew $skew_step $skew_room $skew_hold_room] registers behind a clock delay buffer"
 }
 
 # ============================================================================

@@ -58,3 +58,49 @@ proc eco_round {block stage setup_margin edits} {
   filler_placement $fill_cells
   detailed_route_with_antennas $stage
 }
+
+# A register that misses setup, while the paths that it launches have the
+# buffer's delay (step) and room to spare and its hold at the fast corner has
+# hold_room, moves behind one buffer of its leaf clock net. The registers of
+# one leaf net share the buffer. Returns the number moved.
+proc delay_capture_clocks {block master prefix step room hold_room} {
+  set moved [dict create]
+  set count 0
+  # Path queries crash on a timing graph that is not yet built
+  report_worst_slack -max
+  # Each path query frees the paths of the one before, so the endpoints are
+  # read out first
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend ends [list [get_property $path slack] [sta::sta_to_db_pin [get_property $path endpoint]]]
+  }
+  foreach end $ends {
+    lassign $end slack iterm
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set name [$inst getName]
+    set launched [find_timing_paths -path_delay max -from [get_pins $name/CLK]]
+    if {[llength $launched] == 0 || [get_property [lindex $launched 0] slack] < $step + $room} {
+      continue
+    }
+    set held [find_timing_paths -path_delay min -to [get_pins $name/D]]
+    if {[llength $held] > 0 && [get_property [lindex $held 0] slack] < $hold_room} {
+      continue
+    }
+    dict lappend moved [[$clock getNet] getName] $clock
+    incr count
+  }
+  set index 0
+  dict for {net_name clocks} $moved {
+    buffer_clock_loads $block [$block findNet $net_name] $master ${prefix}_$index $clocks
+    puts "useful skew: [llength $clocks] registers of $net_name behind ${prefix}_$index"
+    incr index
+  }
+  return $count
+}
