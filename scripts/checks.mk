@@ -11,7 +11,7 @@ CHECKS_OPENROAD := openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit
 CHECKS_DB       ?= $(firstword $(wildcard build/flow/final.odb) build/flow/placed.odb)
 CHECKS_CLOCK_DB ?= $(firstword $(wildcard build/flow/final.odb build/flow/cts.odb) build/flow/placed.odb)
 
-.PHONY: checks checks-selftest check_floorplan scan_shift x_after_reset utilization clock_report ir_maps em
+.PHONY: checks checks-selftest check_floorplan scan_shift x_after_reset utilization clock_report ir_maps em port_budgets
 
 # ============================================================================
 # Checks
@@ -39,6 +39,13 @@ ir_maps:
 # Reads the currents that ir_maps leaves, so it runs after it
 em:
 	$(CHECKS_PYTHON) scripts/em_check.py $(CHECKS_DB)
+
+# One corner a session, on the final database and the SPEF of its views
+port_budgets:
+	for corner in slow typ fast; do \
+	  CORNER=$$corner DB=build/flow/final.odb SPEF=build/flow/views/dmi_$$corner.spef \
+	    $(CHECKS_OPENROAD) scripts/port_budgets.tcl || exit 1; \
+	done
 
 # Every check runs, and the first failure does not hide the others
 CHECKS_ALL := check_floorplan scan_shift x_after_reset utilization clock_report ir_maps em
@@ -110,6 +117,7 @@ checks-selftest: | $(SELFTEST)
 	$(file >$(SELFTEST)/doubled_area.tcl,$(value SELFTEST_AREA_TCL))
 	$(CHECKS_OPENROAD) $(SELFTEST)/doubled_area.tcl > $(SELFTEST)/doubled_area.log 2>&1
 	$(call expect_fail,utilization,$(CHECKS_PYTHON) scripts/utilization.py $(SELFTEST)/doubled_area.odb --build $(SELFTEST)/utilization)
+	$(call expect_fail,port_budgets,CORNER=slow DB=$(CHECKS_CLOCK_DB) SPEF=$(SELFTEST)/missing.spef $(CHECKS_OPENROAD) scripts/port_budgets.tcl)
 	$(call expect_fail,clock_report,$(CHECKS_PYTHON) scripts/clock_report.py build/flow/placed.odb --build $(SELFTEST)/clock_report)
 	$(call expect_fail,ir_maps,$(CHECKS_PYTHON) scripts/ir_maps.py build/flow/scan.odb --activity default --build $(SELFTEST)/ir_maps --threads $(CHECKS_THREADS))
 	rm -rf $(SELFTEST)/em_overload $(SELFTEST)/em_none
