@@ -54,23 +54,45 @@ functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 The Liberty model carries the block's clock insertion delay, which the chip's clock tree must
 balance against the beamformer and the acquisition controller.
 
+The insertion delay from each clock port to the clock pins of the flops is given in the following
+table for each corner, with the ``A_CLK`` pins of the ten SRAMs listed apart because the tree
+advances them. A pin's figure is the midpoint of its early and late arrival with 5% on-chip
+variation, on the final database with the extracted parasitics of the corner. The figures are
+given by ``scripts/port_budgets.tcl`` (``make port_budgets``) and have not been measured yet.
+
+============  ======  =========  ==========  =========  =====================
+Clock         Corner  Flops min  Flops mean  Flops max  SRAM A_CLK min to max
+============  ======  =========  ==========  =========  =====================
+``clk_core``  slow    --         --          --         --
+``clk_core``  typ     --         --          --         --
+``clk_core``  fast    --         --          --         --
+``clk_acq``   slow    --         --          --         no SRAM
+``clk_acq``   typ     --         --          --         no SRAM
+``clk_acq``   fast    --         --          --         no SRAM
+============  ======  =========  ==========  =========  =====================
+
 =================
 3 Port budgets
 =================
 
 The block meets its timing with the external delays of the following table, at the slow corner
 with 5% on-chip variation. The chip must keep every path outside the block within them, clock
-skew between the block and its partner included.
+skew between the block and its partner included. Each delay counts from the clock's mean arrival
+at the block's registers (the insertion delay of section 2), not from the clock port.
+The measured column is the external delay plus the worst setup slack of the group at the slow
+corner, which is the most that the chip can spend outside the block. It is given by
+``scripts/port_budgets.tcl`` on the final database and has not been measured yet. The shift mode
+is not measured by it.
 
-==============================================  ========  ==============  =======================================
-Ports                                           Clock     Outside budget  Path outside the block
-==============================================  ========  ==============  =======================================
-``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          controller launch and wire to the pin
-``s_axis_tready``                               clk_acq   4.5 ns          wire from the pin and controller setup
-``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          wire from the pin and beamformer setup
-``m_axis_tready``                               clk_core  2.9 ns          beamformer launch and wire to the pin
-every port in shift mode                        both      10 ns           tester paths, 40 ns period
-==============================================  ========  ==============  =======================================
+==============================================  ========  ==============  ========  =======================================
+Ports                                           Clock     Outside budget  Measured  Path outside the block
+==============================================  ========  ==============  ========  =======================================
+``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          --        controller launch and wire to the pin
+``s_axis_tready``                               clk_acq   4.5 ns          --        wire from the pin and controller setup
+``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          --        wire from the pin and beamformer setup
+``m_axis_tready``                               clk_core  2.9 ns          --        beamformer launch and wire to the pin
+every port in shift mode                        both      10 ns           --        tester paths, 40 ns period
+==============================================  ========  ==============  ========  =======================================
 
 The inputs are timed with an ``sg13g2_buf_4`` driver. The outputs are timed with a load of 20 fF
 on the ``s_axis`` side and 10 fF on every other port.
