@@ -56,18 +56,24 @@ if {[catch {read_db $database} message]} {
   fail "database $database not read: $message"
 }
 source $platform_dir/setRC.tcl
-if {$estimate ne ""} {
-  estimate_parasitics -$estimate
-  set parasitics "estimate $estimate"
-} else {
-  if {[catch {read_spef $spef} message]} {
+
+proc annotate {} {
+  global estimate spef
+  if {$estimate ne ""} {
+    estimate_parasitics -$estimate
+  } elseif {[catch {read_spef $spef} message]} {
     fail "SPEF $spef not read: $message"
   }
-  set parasitics "spef [file tail $spef]"
 }
+
+# The port loads that func.sdc sets are timed wrongly until the parasitics
+# are read again, so they are read on both sides of the constraints.
+annotate
 if {[catch {read_sdc $func_sdc} message]} {
   fail "constraints not read: $message"
 }
+annotate
+set parasitics [expr {$estimate ne "" ? "estimate $estimate" : "spef [file tail $spef]"}]
 puts "port_budgets $corner database [file tail $database] parasitics $parasitics"
 
 foreach clock {clk_core clk_acq} {
