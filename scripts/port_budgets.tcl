@@ -44,9 +44,7 @@ file mkdir $report_dir
 # ============================================================================
 # Database, parasitics and constraints
 # ============================================================================
-# One corner only, since with several loaded OpenSTA mixes their delays.
-# The parasitics go in ahead of the constraints, because func.sdc picks its
-# reference register from the arrivals at the time it is read.
+# One corner only, since with several loaded OpenSTA mixes their delays
 set ::clock_tree_built 1
 define_corners $corner
 foreach lib $libs($corner) {
@@ -66,8 +64,9 @@ proc annotate {} {
   }
 }
 
-# The port loads that func.sdc sets are timed wrongly until the parasitics
-# are read again, so they are read on both sides of the constraints.
+# The parasitics go in ahead of the constraints, because func.sdc picks its
+# reference registers from the arrivals as it is read. They are read again
+# after it, since the port loads that it sets are timed wrongly until then.
 annotate
 if {[catch {read_sdc $func_sdc} message]} {
   fail "constraints not read: $message"
@@ -145,7 +144,10 @@ set groups {
   m_axis_tready  input  {m_axis_tready}
 }
 foreach {group direction names} $groups {
-  set ports [get_ports $names]
+  set ports [get_ports -quiet $names]
+  if {[llength $ports] == 0} {
+    fail "$group has no ports"
+  }
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   set property [expr {$direction eq "input" ? "startpoint" : "endpoint"}]
   foreach check {setup hold} delay {max min} {
