@@ -27,6 +27,13 @@ set clock_sink_buffer    sg13g2_buf_8
 set macro_input_slew     0.45
 set macro_input_buffer   sg13g2_buf_8
 
+# Repair left a nand3b_1 driving 0.094 pF of wire on r20's worst path (1.08 ns,
+# an edge of 1.3 ns) through every stage, and its rebuffering failed
+# (RSZ-0075). A weak gate on a failing path whose output edge is slower than
+# slow_output_slew gets a buf_8 beside it for the wire.
+set slow_output_slew     0.5
+set slow_output_buffer   sg13g2_buf_8
+
 # Useful skew for the registers that still miss setup. One buf_4 on a leaf
 # net adds about 0.13 ns at the slow corner; on run r20's global-route
 # database it moved 31 registers and took setup from -0.601 to -0.468 ns.
@@ -99,12 +106,52 @@ proc strengthen_macro_input_drivers {block limit master} {
   return $count
 }
 
+# Weak gates on failing paths whose output edge is slower than slew_limit get
+# a buffer beside them that takes over the wire and every load
+proc buffer_slow_outputs {block master prefix slew_limit} {
+  report_worst_slack -max
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew_limit} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      dict set drivers [[$iterm getNet] getName] $iterm
+    }
+  }
+  set index 0
+  dict for {name iterm} $drivers {
+    set net [$iterm getNet]
+    set driver [$iterm getInst]
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_${index}_net]
+    foreach load $loads {
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "slow output: [$driver getName] ([[$driver getMaster] getName]) behind ${prefix}_$index, [llength $loads] loads"
+    incr index
+  }
+  return $index
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
 eco_round $block eco_corners $corners_setup_margin {
   buffer_slow_clock_sinks $block $clock_sink_slew $clock_sink_buffer
   puts "eco_corners: [strengthen_macro_input_drivers $block $macro_input_slew $macro_input_buffer] macro input drivers made $macro_input_buffer"
+  puts "eco_corners: [buffer_slow_outputs $block $slow_output_buffer eco_corners_drive $slow_output_slew] weak drivers of long wires buffered"
   puts "eco_corners: [delay_capture_clocks $block $skew_buffer eco_corners_skew $skew_step $skew_room $skew_hold_room] registers behind a clock delay buffer"
 }
 
