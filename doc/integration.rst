@@ -55,20 +55,21 @@ The Liberty model carries the block's clock insertion delay, which the chip's cl
 balance against the beamformer and the acquisition controller.
 
 The insertion delay from each clock port to the clock pins of the flops is given in the following
-table for each corner, with the ``A_CLK`` pins of the ten SRAMs listed apart because the tree
+table for each corner in ns, with the ``A_CLK`` pins of the ten SRAMs listed apart because the tree
 advances them. A pin's figure is the midpoint of its early and late arrival with 5% on-chip
 variation, on the final database with the extracted parasitics of the corner. The figures are
-given by ``scripts/port_budgets.tcl`` (``make port_budgets``) and have not been measured yet.
+given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r20,
+with the parasitics of ``make views``.
 
 ============  ======  =========  ==========  =========  =====================
 Clock         Corner  Flops min  Flops mean  Flops max  SRAM A_CLK min to max
 ============  ======  =========  ==========  =========  =====================
-``clk_core``  slow    --         --          --         --
-``clk_core``  typ     --         --          --         --
-``clk_core``  fast    --         --          --         --
-``clk_acq``   slow    --         --          --         no SRAM
-``clk_acq``   typ     --         --          --         no SRAM
-``clk_acq``   fast    --         --          --         no SRAM
+``clk_core``  slow    2.560      2.690       2.918      2.137 to 2.223
+``clk_core``  typ     1.633      1.712       1.852      1.346 to 1.408
+``clk_core``  fast    1.104      1.159       1.249      0.908 to 0.950
+``clk_acq``   slow    0.840      0.873       0.923      no SRAM
+``clk_acq``   typ     0.535      0.558       0.584      no SRAM
+``clk_acq``   fast    0.357      0.374       0.399      no SRAM
 ============  ======  =========  ==========  =========  =====================
 
 =================
@@ -81,17 +82,18 @@ skew between the block and its partner included. Each delay counts from the cloc
 at the block's registers (the insertion delay of section 2), not from the clock port.
 The measured column is the external delay plus the worst setup slack of the group at the slow
 corner, which is the most that the chip can spend outside the block. It is given by
-``scripts/port_budgets.tcl`` on the final database and has not been measured yet. The shift mode
-is not measured by it.
+``scripts/port_budgets.tcl`` on the final database of run r20. The shift mode is not measured by
+it. Hold is met at every corner with an external minimum delay of 0; the least hold slack is
+0.073 ns at the fast corner on ``s_axis_tdata``.
 
 ==============================================  ========  ==============  ========  =======================================
 Ports                                           Clock     Outside budget  Measured  Path outside the block
 ==============================================  ========  ==============  ========  =======================================
-``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          --        controller launch and wire to the pin
-``s_axis_tready``                               clk_acq   4.5 ns          --        wire from the pin and controller setup
-``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          --        wire from the pin and beamformer setup
-``m_axis_tready``                               clk_core  2.9 ns          --        beamformer launch and wire to the pin
-every port in shift mode                        both      10 ns           --        tester paths, 40 ns period
+``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.16 ns   controller launch and wire to the pin
+``s_axis_tready``                               clk_acq   4.5 ns          9.02 ns   wire from the pin and controller setup
+``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.16 ns   wire from the pin and beamformer setup
+``m_axis_tready``                               clk_core  2.9 ns          3.26 ns   beamformer launch and wire to the pin
+every port in shift mode                        both      10 ns           not run   tester paths, 40 ns period
 ==============================================  ========  ==============  ========  =======================================
 
 The inputs are timed with an ``sg13g2_buf_4`` driver. The outputs are timed with a load of 20 fF

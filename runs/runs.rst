@@ -28,6 +28,9 @@ r15    r15-signoff.rst          sign-off (fail)     -0.288    -2.19     0.019   
 r16    r15-signoff.rst          sign-off (partial)  -0.288    -2.15     0.019   --        --     --
 r17    r17-closure.rst          sign-off (partial)  -0.483    -4.58     0.030   0         0      1,743,332 um2
 r18    r18-ir-em.rst            IR and EM on r15    --        --        --      --        --     --
+r19    r20-closure.rst          clock tree          -0.518    -7.47     0.030   --        --     1,738,631 um2
+r20    r20-closure.rst          sign-off (open)     -0.437    -3.59     0.035   0         0      1,745,740 um2
+r21    r20-closure.rst          sign-off (partial)  -0.270    -2.26     0.032   --        --     1,746,240 um2
 =====  =======================  ==================  ========  ========  ======  ========  =====  =============
 
 The r01 figure is the unplaced netlist's; r03's is the solver alone after its clock tree and

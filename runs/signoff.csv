@@ -4,17 +4,17 @@ dmi,bench_group_cycles,57432
 dmi,bench_lanes,1
 dmi,bench_virus_end_ns,308338
 dmi,bench_virus_steady_ns,94078
-dmi,cell_area_um2,1.74874e+06
+dmi,cell_area_um2,1.74574e+06
 dmi,core_area_um2,3.78555e+06
 dmi,die_area_um2,3.82678e+06
-dmi,excepted_endpoints,14228
+dmi,excepted_endpoints,14236
 dmi,exceptions,20
 dmi,group_cycles_two_lane_equiv,28716
-dmi,hold_slack_ns,0.019063
+dmi,hold_slack_ns,0.034569
 dmi,max_delays_ns,7
 dmi,period_ns,7.142
-dmi,power_mw,197.125
-dmi,setup_slack_ns,-0.28824
-dmi,synth_cells,95357
-dmi,timed_endpoints,60299
-dmi,wire_length_um,5.67314e+06
+dmi,power_mw,200.279
+dmi,setup_slack_ns,-0.436787
+dmi,synth_cells,96317
+dmi,timed_endpoints,60328
+dmi,wire_length_um,5.65658e+06
