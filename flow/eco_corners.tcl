@@ -146,39 +146,42 @@ proc buffer_slow_outputs {block master prefix slew_limit} {
 }
 
 # The useful-skew step judges hold at D alone. A register behind one of its
-# buffers whose scan input then misses hold_room goes back on the buffer's
-# input net (step_q[6] of run r20 read -0.023 ns at SCD), and a buffer left
-# with no load is removed.
-proc restore_tight_scan_inputs {block prefix hold_room} {
+# buffers whose scan input then has less than hold_room of hold gets a delay
+# cell on that input, since the scan path has the whole shift period. Run r20
+# put such registers back instead (23 of 73) and ended 0.16 ns worse.
+proc delay_tight_scan_inputs {block prefix master hold_room} {
   report_worst_slack -min
-  set restored 0
+  set delayed 0
   foreach buffer [$block getInsts] {
     if {![string match ${prefix}_* [$buffer getName]]} {
       continue
     }
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    foreach iterm [$output getITerms] {
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set register [$iterm getInst]
-      if {[$register findITerm SCD] eq "NULL"} {
+      set scan [$register findITerm SCD]
+      if {$scan eq "NULL" || [$scan getNet] eq "NULL"} {
         continue
       }
       set held [find_timing_paths -path_delay min -to [get_pins [$register getName]/SCD]]
-      if {[llength $held] > 0 && [get_property [lindex $held 0] slack] < $hold_room} {
-        $iterm connect $input
-        puts "useful skew: [$register getName] back on [$input getName], scan input hold"
-        incr restored
+      if {[llength $held] == 0 || [get_property [lindex $held 0] slack] >= $hold_room} {
+        continue
       }
-    }
-    if {[llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
+      set net [$scan getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_scan_$delayed]
+      set output [odb::dbNet_create $block ${prefix}_scan_${delayed}_net]
+      $scan connect $output
+      [$delay findITerm A] connect $net
+      [$delay findITerm X] connect $output
+      lassign [$register getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      incr delayed
     }
   }
-  return $restored
+  return $delayed
 }
 
 # ============================================================================
@@ -189,7 +192,7 @@ eco_round $block eco_corners $corners_setup_margin {
   puts "eco_corners: [strengthen_macro_input_drivers $block $macro_input_slew $macro_input_buffer] macro input drivers made $macro_input_buffer"
   puts "eco_corners: [buffer_slow_outputs $block $slow_output_buffer eco_corners_drive $slow_output_slew] weak drivers of long wires buffered"
   puts "eco_corners: [delay_capture_clocks $block $skew_buffer eco_corners_skew $skew_step $skew_room $skew_hold_room] registers behind a clock delay buffer"
-  puts "eco_corners: [restore_tight_scan_inputs $block eco_corners_skew $skew_hold_room] registers back for their scan input's hold"
+  puts "eco_corners: [delay_tight_scan_inputs $block eco_corners_skew sg13g2_dlygate4sd3_1 $skew_hold_room] scan inputs behind a delay cell"
 }
 
 # ============================================================================
