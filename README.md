@@ -51,7 +51,7 @@ and the specification's uncertainty, on the parasitics that the sign-off command
 
 ## Status
 
-The design is not signed off. The closing `make signoff` of run r20 ended SIGNOFF OPEN: 28 groups pass, and slack and mutants are open, both listed in signoff/pending (runs/r20-closure.rst), and runs/signoff.csv holds its figures. The last commit carries run r21, which changes only the per-corner ECO round (registers moved by useful skew keep their later clock, and their scan inputs get delay cells for hold) and the Liberty views. A partial sign-off run of r21 gave setup -0.270 ns (15 endpoints) with hold, electrical, clocks, equivalence, gate-level simulation and routing passing; its drc, lvs, ir, rtl and mutants groups were not run.
+The design is not signed off. The closing `make signoff` of run r20 ended SIGNOFF OPEN: 28 groups pass, and slack and mutants are open, both listed in signoff/pending (runs/r20-closure.rst), and runs/signoff.csv holds its figures. Commit 203f20a (merged at the head of main) carries run r21, which changes only the per-corner ECO round (registers moved by useful skew keep their later clock, and their scan inputs get delay cells for hold) and the Liberty views. A partial sign-off run of r21 gave setup -0.270 ns (15 endpoints) with hold, electrical, clocks, equivalence, gate-level simulation and routing passing; its drc, lvs, ir, rtl and mutants groups were not run.
 
 What is open, with its figure:
 
@@ -67,6 +67,9 @@ What is open, with its figure:
 - Size: 96,317 cells against the planned 32,000 (the solver alone is about 65,000; the
   specification's unit table gives the parts).
 - IR maps and electromigration of the final grid: not made in r20. The gate-level throughput simulation that feeds the maps ran for over 90 minutes without ending and was stopped; the last maps are r18's on r15's database (runs/r18-ir-em.rst). Sign-off's own `ir` group passes on r20.
+- The per-corner ECO round keeps two procedures of one shape (a new cell spliced into a net
+  beside a pin, in flow/eco_corners.tcl), and the lane repeats the instance shape of its twelve
+  adders; the duplicates tool lists both, and neither is folded yet.
 - Release 1.0 is not named, since the block is not signed off; the release run was not made, because its bars allow nothing open.
 
 ## Building and testing
