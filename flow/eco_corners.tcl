@@ -106,6 +106,23 @@ proc strengthen_macro_input_drivers {block limit master} {
   return $count
 }
 
+# A new cell (input A, output X) named name, placed on the spot of near, that
+# takes the given loads off net: net drives A, and X drives the loads through
+# a new net name_net. Both splices of the round below use it.
+proc splice_cell {block master name net loads near} {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    $load connect $output
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  lassign [$near getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
 # Weak gates on failing paths whose output edge is slower than slew_limit get
 # a buffer beside them that takes over the wire and every load
 proc buffer_slow_outputs {block master prefix slew_limit} {
@@ -129,16 +146,7 @@ proc buffer_slow_outputs {block master prefix slew_limit} {
     set net [$iterm getNet]
     set driver [$iterm getInst]
     set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
-    set output [odb::dbNet_create $block ${prefix}_${index}_net]
-    foreach load $loads {
-      $load connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    splice_cell $block $master ${prefix}_$index $net $loads $driver
     puts "slow output: [$driver getName] ([[$driver getMaster] getName]) behind ${prefix}_$index, [llength $loads] loads"
     incr index
   }
@@ -169,15 +177,7 @@ proc delay_tight_scan_inputs {block prefix master hold_room} {
       if {[llength $held] == 0 || [get_property [lindex $held 0] slack] >= $hold_room} {
         continue
       }
-      set net [$scan getNet]
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_scan_$delayed]
-      set output [odb::dbNet_create $block ${prefix}_scan_${delayed}_net]
-      $scan connect $output
-      [$delay findITerm A] connect $net
-      [$delay findITerm X] connect $output
-      lassign [$register getLocation] x y
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
+      splice_cell $block $master ${prefix}_scan_$delayed [$scan getNet] [list $scan] $register
       incr delayed
     }
   }
