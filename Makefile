@@ -121,14 +121,22 @@ eco: route
 	$(call stage,eco,$(BUILD)/route.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/eco.tcl,$(BUILD)/eco.odb,\
 	  $(BACKEND) flow/eco.tcl)
 
-# A second ECO round on parasitics extracted at each corner as sign-off
-# scales them, one corner a session
+# More ECO rounds, each on parasitics extracted from the database before it
+# at each corner as sign-off scales them, one corner a session; then the
+# result's own corner extraction and its report
+ECO_CORNER_ROUNDS := $(shell sed -n 's/^set eco_corner_rounds *//p' flow/eco_corners.tcl)
 eco-corners: eco
-	$(call stage,eco_corners,$(BUILD)/eco.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/clock_loads.tcl flow/corner_spef.tcl flow/eco_corners.tcl,$(BUILD)/eco_corners.odb,\
-	  SPEF_STAGE=eco SPEF_CORNER=slow $(BACKEND) flow/corner_spef.tcl && \
-	  SPEF_STAGE=eco SPEF_CORNER=fast $(BACKEND) flow/corner_spef.tcl && \
-	  $(BACKEND) flow/eco_corners.tcl)
-	@cat $(BUILD)/reports/eco_corners.txt
+	$(call stage,eco_corners,$(BUILD)/eco.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/clock_loads.tcl flow/corner_spef.tcl flow/corner_report.tcl flow/eco_corners.tcl,$(BUILD)/eco_corners.odb,\
+	  for round in $$(seq 1 $(ECO_CORNER_ROUNDS)); do \
+	    previous=$$( [ $$round = 1 ] && echo eco || echo eco_corners_$$((round - 1)) ); \
+	    SPEF_STAGE=$$previous SPEF_CORNER=slow $(BACKEND) flow/corner_spef.tcl && \
+	    SPEF_STAGE=$$previous SPEF_CORNER=fast $(BACKEND) flow/corner_spef.tcl && \
+	    ECO_ROUND=$$round $(BACKEND) flow/eco_corners.tcl || exit 1; \
+	  done && \
+	  SPEF_STAGE=eco_corners SPEF_CORNER=slow $(BACKEND) flow/corner_spef.tcl && \
+	  SPEF_STAGE=eco_corners SPEF_CORNER=fast $(BACKEND) flow/corner_spef.tcl && \
+	  REPORT_STAGE=eco_corners $(BACKEND) flow/corner_report.tcl)
+	@cat $(BUILD)/reports/eco_corners_extracted.txt
 
 final: eco-corners
 	$(call stage,final,$(BUILD)/eco_corners.hash $(BACKEND_TCL) flow/finish.tcl,$(BUILD)/final.odb,\

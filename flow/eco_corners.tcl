@@ -6,16 +6,32 @@
 # times the ECO stage's database with the parasitics that corner_spef.tcl
 # extracted and scaled for the slow and the fast corner, and repairs what
 # misses there, with a small setup margin for the rest of the difference.
+#
+# The stage makes eco_corner_rounds rounds (ECO_ROUND 1, 2, ...), each on
+# parasitics extracted from the database before it; the Makefile reads the
+# count from the line below. Useful skew moves a register by one step a
+# round, and a round's edits are timed on estimates until the next
+# extraction. From round 2 on, registers that launch failing paths also get
+# their clock earlier. Measured on the slow corner's extraction (run r21's
+# database): round 1 -0.274 ns, round 2 -0.17 ns with the capture side alone
+# and -0.09 ns with both sides.
+set eco_corner_rounds 3
 source flow/settings.tcl
 source flow/backend.tcl
 source flow/eco_nets.tcl
 source flow/clock_loads.tcl
-open_routed_stage $build_dir/eco.odb
+set round $::env(ECO_ROUND)
+if {![string is integer -strict $round] || $round < 1 || $round > $eco_corner_rounds} {
+  error "ECO_ROUND must be 1 to $eco_corner_rounds, not '$round'"
+}
+set stage_in  [expr {$round == 1 ? "eco" : "eco_corners_[expr {$round - 1}]"}]
+set stage_out [expr {$round == $eco_corner_rounds ? "eco_corners" : "eco_corners_$round"}]
+open_routed_stage $build_dir/$stage_in.odb
 set block [ord::get_db_block]
 
-read_spef -corner slow $build_dir/eco_slow.spef
-read_spef -corner fast $build_dir/eco_fast.spef
-set electrical [report_stage eco_corners_before]
+read_spef -corner slow $build_dir/${stage_in}_slow.spef
+read_spef -corner fast $build_dir/${stage_in}_fast.spef
+set electrical [report_stage ${stage_out}_before]
 
 # Setup margin of this round, and the slowest clock edge at a register at the
 # slow corner, in ns (kept here and not in settings.tcl, whose every change
@@ -41,6 +57,11 @@ set skew_buffer          sg13g2_buf_4
 set skew_step            0.15
 set skew_room            0.05
 set skew_hold_room       0.10
+
+# Clock advance at launch registers (round 2). The advance is measured at the
+# slow corner and is about 1.5 times that of the fast corner, whose hold it
+# costs, so the room asked on top of it is smaller than the capture side's.
+set advance_hold_room    0.05
 
 # Registers that the tree builder hung on an upper net of the tree, far from
 # its driver, get slow clock edges (up to 0.244 ns at the slow corner, 189 ps
@@ -184,20 +205,79 @@ proc delay_tight_scan_inputs {block prefix master hold_room} {
   return $delayed
 }
 
+# Clock advance, the launch side of useful skew (round 2). A register that
+# launches a failing path moves from its leaf net to the net ahead of the
+# leaf buffer, which clocks it earlier by that buffer's delay, where its own
+# D input keeps that advance plus room of setup, the paths that it launches
+# keep it plus hold_room of hold, and the upper net has room for a load.
+proc advance_launch_clocks {block max_fanout room hold_room} {
+  report_worst_slack -max
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$start ne "NULL" && [set clock [[$start getInst] findITerm CLK]] ne "NULL"} {
+      lappend starts $clock
+    }
+  }
+  set moved 0
+  foreach clock [lsort -unique $starts] {
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set upper [$input getNet]
+    if {[llength [$upper getITerms]] > $max_fanout} {
+      continue
+    }
+    set register [$clock getInst]
+    set name [$register getName]
+    set advance [expr {[get_property [get_pins $name/CLK] arrival_max_rise] \
+      - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]}]
+    set captured [find_timing_paths -path_delay max -to [get_pins $name/D]]
+    if {[llength $captured] > 0 && [get_property [lindex $captured 0] slack] < $advance + $room} {
+      continue
+    }
+    set launched [find_timing_paths -path_delay min -from [get_pins $name/CLK]]
+    if {[llength $launched] > 0 && [get_property [lindex $launched 0] slack] < $advance + $hold_room} {
+      continue
+    }
+    $clock connect $upper
+    puts [format "clock advance: %s by %.3f ns onto %s" $name $advance [$upper getName]]
+    incr moved
+  }
+  return $moved
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
-eco_round $block eco_corners $corners_setup_margin {
-  buffer_slow_clock_sinks $block $clock_sink_slew $clock_sink_buffer
-  puts "eco_corners: [strengthen_macro_input_drivers $block $macro_input_slew $macro_input_buffer] macro input drivers made $macro_input_buffer"
-  puts "eco_corners: [buffer_slow_outputs $block $slow_output_buffer eco_corners_drive $slow_output_slew] weak drivers of long wires buffered"
-  puts "eco_corners: [delay_capture_clocks $block $skew_buffer eco_corners_skew $skew_step $skew_room $skew_hold_room] registers behind a clock delay buffer"
-  puts "eco_corners: [delay_tight_scan_inputs $block eco_corners_skew sg13g2_dlygate4sd3_1 $skew_hold_room] scan inputs behind a delay cell"
+# Names of round 1 stay as they were before later rounds existed
+set tag [expr {$round == 1 ? "eco_corners" : "eco_corners$round"}]
+eco_round $block $stage_out $corners_setup_margin {
+  if {$round == 1} {
+    buffer_slow_clock_sinks $block $clock_sink_slew $clock_sink_buffer
+    puts "eco_corners: [strengthen_macro_input_drivers $block $macro_input_slew $macro_input_buffer] macro input drivers made $macro_input_buffer"
+  } else {
+    puts "eco_corners: [advance_launch_clocks $block $max_fanout $skew_room $advance_hold_room] launch registers moved one tree level up"
+  }
+  puts "eco_corners: [buffer_slow_outputs $block $slow_output_buffer ${tag}_drive $slow_output_slew] weak drivers of long wires buffered"
+  puts "eco_corners: [delay_capture_clocks $block $skew_buffer ${tag}_skew $skew_step $skew_room $skew_hold_room] registers behind a clock delay buffer"
+  puts "eco_corners: [delay_tight_scan_inputs $block ${tag}_skew sg13g2_dlygate4sd3_1 $skew_hold_room] scan inputs behind a delay cell"
 }
 
 # ============================================================================
 # Reports
 # ============================================================================
-write_db $build_dir/eco_corners.odb
-extract_routed $build_dir/eco_corners.spef
-report_stage eco_corners
+# The report's parasitics are the nominal extraction's (slow cells, nominal
+# wires), which read setup 0.17 ns better than the slow corner's extraction
+# (run r21). The stage's last step reports on the corners' extraction.
+write_db $build_dir/$stage_out.odb
+extract_routed $build_dir/$stage_out.spef
+report_stage $stage_out
