@@ -48,8 +48,11 @@ Port            Frequency   Source
 
 Both resets are active low with asynchronous assertion. They are synchronised inside the block and
 may be asserted independently. Each must stay asserted for at least 80 ns (8 cycles of
-``clk_acq``, 12 of ``clk_core``). In shift mode both clocks run at 25 MHz from the tester. In
-functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+``clk_acq``, 12 of ``clk_core``). They may be released in either order: ``s_axis_tready`` rises
+at the later of ``clk_acq`` edge 5 after ``rst_acq_n`` and edge 3 after ``rst_core_n``, and the
+cycle of every first transfer after a reset is given in the dmi Interface, section 7.1. In shift
+mode both clocks run at 25 MHz from the tester (section 6). In functional mode ``scan_en`` and
+``scan_mode`` must be held at 0.
 
 The Liberty model carries the block's clock insertion delay, which the chip's clock tree must
 balance against the beamformer and the acquisition controller.
@@ -197,3 +200,46 @@ IR-drop maps of both rails at the virus load               ``make ir_maps``
 =========================================================  ===================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+The LEF abstract (``views/dmi.lef``) blocks the whole outline on every routing layer of the block,
+Metal1 to TopMetal2, apart from the pins: the block's signals use Metal1 to Metal5 and its grid
+uses Metal5, TopMetal1 and TopMetal2 across the full strip, so no chip wire may pass over it. The
+signal pins are on Metal4 at the two windows of section 1, and the supply pins on TopMetal2 at
+the short edges (section 4).
+
+=========
+6 Scan
+=========
+
+Every one of the block's 11,372 flops is a scan flop on one of eight chains. Chain 0 holds the 290
+flops of the ``clk_acq`` domain and is shifted by ``clk_acq``; chains 1 to 7 hold the ``clk_core``
+flops, 1,583 each and 1,584 on chain 7, and are shifted by ``clk_core``. The chains are listed in
+the following table, with the lengths that ``scripts/scan_shift.py`` (``make scan_shift``) traced
+and then measured by shifting a pattern through the final netlist of run r20. The ECO rounds of
+later runs add delay cells ahead of some scan inputs, and no flop, so the lengths stand.
+
+=======  ============  ============  ============  ===========
+Chain    Scan input    Scan output   Clock         Length
+=======  ============  ============  ============  ===========
+0        scan_in[0]    scan_out[0]   ``clk_acq``   290
+1 to 6   scan_in[1-6]  scan_out[1-6] ``clk_core``  1,583 each
+7        scan_in[7]    scan_out[7]   ``clk_core``  1,584
+=======  ============  ============  ============  ===========
+
+``scan_mode`` = 1 bypasses the reset synchronisers, so that the reset ports reach the flops
+directly, and ``scan_en`` = 1 selects the scan inputs and opens every clock gate through its
+test enable. Shift runs at 25 MHz (40 ns) on both clocks, which the
+``shift`` SDC of ``make sdc`` constrains, with the chip's tester paths within 10 ns of the period
+(section 3). A chip-level scan controller needs 1,584 shift cycles to load every chain.
+
+==============================
+7 Figures that are estimates
+==============================
+
+The figures of this document come from the flow's and the sign-off command's analyses of the
+final database; none rests on a silicon measurement. The SRAM macros' power rests on the kit's
+Liberty energies at the typical corner, which are scalar and do not depend on the data, so the
+power of section 4.1 (about 50 mW of the virus power is the SRAMs') and the drop and currents of
+section 4 near the two macro rows are estimates. The macros' timing views are the kit's at each
+corner, the fast one at -55 C where the standard cells' is at -40 C; the SRAM clock advance and the
+SRAM paths of the fast-corner Liberty model rest on that view.

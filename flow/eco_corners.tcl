@@ -14,8 +14,8 @@
 # extraction. From round 2 on, registers that launch failing paths also get
 # their clock earlier. Measured on the slow corner's extraction (run r21's
 # database): round 1 -0.274 ns, round 2 -0.17 ns with the capture side alone
-# and -0.09 ns with both sides.
-set eco_corner_rounds 3
+# and -0.09 ns with both sides, round 3 -0.051 ns.
+set eco_corner_rounds 4
 source flow/settings.tcl
 source flow/backend.tcl
 source flow/eco_nets.tcl
@@ -46,8 +46,10 @@ set macro_input_buffer   sg13g2_buf_8
 # Repair left a nand3b_1 driving 0.094 pF of wire on r20's worst path (1.08 ns,
 # an edge of 1.3 ns) through every stage, and its rebuffering failed
 # (RSZ-0075). A weak gate on a failing path whose output edge is slower than
-# slow_output_slew gets a buf_8 beside it for the wire.
-set slow_output_slew     0.5
+# slow_output_slew gets a buf_8 beside it for the wire. After three rounds on
+# r21's database the worst path still had an a22oi_1 with a 0.48 ns edge on
+# 34 fF of wire (0.43 ns), so the bar is 0.4 ns.
+set slow_output_slew     0.4
 set slow_output_buffer   sg13g2_buf_8
 
 # Useful skew for the registers that still miss setup. One buf_4 on a leaf
