@@ -39,8 +39,16 @@ WINDOWS = ("run", "steady")
 MAP_WINDOW = "steady"
 
 # The bench's throughput run gives the power of normal operation, with no
-# grid analysis
+# grid analysis. The whole run lasts 2.5 ms, which on the netlist would take
+# about 2.2 hours (the virus run went at 325 ns a second on run r21's
+# netlist), so its power is taken over one interval between two groups in
+# steady operation: from just after group 0 is checked (core cycle 69,783 of
+# the run, 498.4 us) to just after group 1 is checked (core cycle 127,215,
+# 908.6 us), the longest interval of the run. The log must show group 0
+# checked before the window opens and group 1 before it closes, or the check
+# fails.
 THROUGHPUT = "throughput"
+THROUGHPUT_WINDOW_NS = (500000.0, 910000.0)
 MIN_ANNOTATED = 0.95
 
 # With the block pins as its sources, PSM fed each rail from the west taps
@@ -384,8 +392,9 @@ def workload_activity(netlist, build, jobs):
     throughput_log = os.path.join(build, "throughput.run.log")
     with open(throughput_log, "w") as handle:
         throughput = subprocess.Popen([binary, f"+test={THROUGHPUT}", f"+period_ns={CORE_PERIOD_NS}",
-                                       f"+saif={saifs[THROUGHPUT]}"], stdout=handle, stderr=subprocess.STDOUT,
-                                      cwd=ROOT)
+                                       f"+saif={saifs[THROUGHPUT]}", f"+from_ns={THROUGHPUT_WINDOW_NS[0]:.0f}",
+                                       f"+to_ns={THROUGHPUT_WINDOW_NS[1]:.0f}"],
+                                      stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
     try:
         log = os.path.join(build, "virus.run.log")
         code = run([binary] + plusargs + [f"+saif={saifs['run']}"], log, 3600)
@@ -412,9 +421,18 @@ def workload_activity(netlist, build, jobs):
         if throughput.poll() is None:
             throughput.kill()
     text, figures, marks = bench_figures(throughput_log)
-    if code != 0 or "BENCH PASS" not in text or "BENCH FAIL" in text or not os.path.exists(saifs[THROUGHPUT]):
-        raise RuntimeError(f"throughput run on the netlist did not pass, see {relative(throughput_log)}")
-    spans[THROUGHPUT] = (saifs[THROUGHPUT], 0.0)
+    if code != 0 or "BENCH FAIL" in text or not {"START", "END"} <= marks or not os.path.exists(saifs[THROUGHPUT]):
+        raise RuntimeError(f"throughput window not written, see {relative(throughput_log)}")
+    # Group 0 checked before the window opens, group 1 after that and before
+    # it closes
+    order = re.findall(r"^(?:frame 0 group +([01]) checked|SAIF (START|END)) ", text, re.MULTILINE)
+    order = [group or mark for group, mark in order]
+    if order != ["0", "START", "1", "END"]:
+        raise RuntimeError(f"throughput window is not the interval between groups 0 and 1 ({' '.join(order)}), "
+                           f"see {relative(throughput_log)}")
+    print(f"throughput run on the netlist: groups 0 and 1 checked, window from "
+          f"{THROUGHPUT_WINDOW_NS[0] / 1000.0:.1f} to {THROUGHPUT_WINDOW_NS[1] / 1000.0:.1f} us")
+    spans[THROUGHPUT] = (saifs[THROUGHPUT], THROUGHPUT_WINDOW_NS[0])
 
     # Toggles per clk_core cycle and the fraction of time high, in each window.
     # The SAIF's end time is absolute, so a window's length is counted from
