@@ -67,9 +67,9 @@ What is open, with its figure:
 - Size: 96,317 cells against the planned 32,000 (the solver alone is about 65,000; the
   specification's unit table gives the parts).
 - IR maps and electromigration of the final grid: not made in r20. The gate-level throughput simulation that feeds the maps ran for over 90 minutes without ending and was stopped; the last maps are r18's on r15's database (runs/r18-ir-em.rst). Sign-off's own `ir` group passes on r20.
-- The per-corner ECO round keeps two procedures of one shape (a new cell spliced into a net
-  beside a pin, in flow/eco_corners.tcl), and the lane repeats the instance shape of its twelve
-  adders; the duplicates tool lists both, and neither is folded yet.
+- The lane repeats the instance shape of its twelve adders (the duplicates tool lists it); it is
+  not folded, since the RTL is frozen. The two splice procedures of the ECO round are folded
+  into one (584777f).
 - Release 1.0 is not named, since the block is not signed off; the release run was not made, because its bars allow nothing open.
 
 ## Building and testing
@@ -91,7 +91,7 @@ result; each flow stage is redone only when the content of its inputs changes.
 | `make synth` | ORFS synthesis, cells and area by unit |
 | `make synth-solver` | the solver synthesised alone |
 | `make floorplan scan pdn place` | the stages through placement, each saving a database under `build/flow/` |
-| `make cts groute route eco eco-corners final gds` | clock tree, global route, detailed route, the ECO on the routed database, a second ECO round on per-corner parasitics, finishing and GDS |
+| `make cts groute route eco eco-corners final gds` | clock tree, global route, detailed route, the ECO on the routed database, four more ECO rounds, each on the corners' extraction of the database before it, finishing and GDS |
 | `make views` | GDS, LEF, Liberty and SPEF by corner (one corner a session), netlist, SDC by mode |
 | `make signoff` | every result from a clean checkout, the whole `signoff run`, then the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make checks` | the project's own checks: scan shift, four-state reset, utilisation, clock skew, IR maps, floorplan and scan chains |
