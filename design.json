@@ -69,6 +69,7 @@
       "+test=config",
       "+test=flat",
       "+test=kink",
+   "+test=steep",
       "+test=stall +seed=2",
       "+test=queue_full",
       "+test=frames",
