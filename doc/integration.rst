@@ -61,15 +61,16 @@ The insertion delay from each clock port to the clock pins of the flops is given
 table for each corner in ns, with the ``A_CLK`` pins of the ten SRAMs listed apart because the tree
 advances them. A pin's figure is the midpoint of its early and late arrival with 5% on-chip
 variation, on the final database with the extracted parasitics of the corner. The figures are
-given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r20,
-with the parasitics of ``make views``.
+given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r23,
+with the parasitics of ``make views``. The latest flops are the registers that the ECO rounds put
+behind useful-skew buffers on purpose (up to three, about 0.13 ns each at the slow corner).
 
 ============  ======  =========  ==========  =========  =====================
 Clock         Corner  Flops min  Flops mean  Flops max  SRAM A_CLK min to max
 ============  ======  =========  ==========  =========  =====================
-``clk_core``  slow    2.560      2.690       2.918      2.137 to 2.223
-``clk_core``  typ     1.633      1.712       1.852      1.346 to 1.408
-``clk_core``  fast    1.104      1.159       1.249      0.908 to 0.950
+``clk_core``  slow    2.554      2.691       3.179      2.137 to 2.223
+``clk_core``  typ     1.628      1.712       2.009      1.346 to 1.408
+``clk_core``  fast    1.103      1.159       1.358      0.908 to 0.950
 ``clk_acq``   slow    0.840      0.873       0.923      no SRAM
 ``clk_acq``   typ     0.535      0.558       0.584      no SRAM
 ``clk_acq``   fast    0.357      0.374       0.399      no SRAM
@@ -85,7 +86,7 @@ skew between the block and its partner included. Each delay counts from the cloc
 at the block's registers (the insertion delay of section 2), not from the clock port.
 The measured column is the external delay plus the worst setup slack of the group at the slow
 corner, which is the most that the chip can spend outside the block. It is given by
-``scripts/port_budgets.tcl`` on the final database of run r20. The shift mode is not measured by
+``scripts/port_budgets.tcl`` on the final database of run r23. The shift mode is not measured by
 it. Hold is met at every corner with an external minimum delay of 0; the least hold slack is
 0.073 ns at the fast corner on ``s_axis_tdata``.
 
@@ -108,25 +109,28 @@ on the ``s_axis`` side and 10 fF on every other port.
 
 Each rail enters at six TopMetal2 taps, three at each short end, and these are the block's only
 supply pins. The chip grid must connect to all twelve, over the whole pin. The taps are listed in
-the following table, with their currents at 1.25 times the steady virus power (run r18, r15 final
-database, typical corner).
+the following table, with their currents at 1.25 times the steady virus power (run r23 final
+database, typical corner, ``scripts/em_check.py``).
 
 ======  ===========  =====================  ============
 Rail    Edge         Pin (y, um)            Current
 ======  ===========  =====================  ============
-VDD     west         178.43 to 241.63       35.7 mA
-VDD     west         469.49 to 532.69       30.4 mA
-VDD     west         760.55 to 823.75       41.4 mA
-VDD     east         178.43 to 241.63       34.7 mA
-VDD     east         469.49 to 532.69       28.3 mA
-VDD     east         760.55 to 823.75       41.2 mA
-VSS     west         32.90 to 96.10         40.1 mA
-VSS     west         323.96 to 387.16       30.7 mA
-VSS     west         615.02 to 678.22       37.0 mA
-VSS     east         32.90 to 96.10         34.3 mA
-VSS     east         323.96 to 387.16       28.9 mA
-VSS     east         615.02 to 678.22       32.1 mA
+VDD     west         178.43 to 241.63       36.1 mA
+VDD     west         469.49 to 532.69       31.1 mA
+VDD     west         760.55 to 823.75       41.9 mA
+VDD     east         178.43 to 241.63       35.4 mA
+VDD     east         469.49 to 532.69       29.2 mA
+VDD     east         760.55 to 823.75       42.0 mA
+VSS     west         32.90 to 96.10         40.2 mA
+VSS     west         323.96 to 387.16       31.4 mA
+VSS     west         615.02 to 678.22       37.7 mA
+VSS     east         32.90 to 96.10         34.7 mA
+VSS     east         323.96 to 387.16       29.7 mA
+VSS     east         615.02 to 678.22       33.0 mA
 ======  ===========  =====================  ============
+
+The VDD taps carry 215.6 mA in all, as the power gives; the VSS taps' sum, 206.7 mA, is 4% less,
+since one via segment of the VSS grid lies on no via array and is left out of the check.
 
 Every pin is 2 um wide, at x 0 to 2 um on the west edge and 4,342.96 to 4,344.96 um on the east
 edge.
@@ -136,43 +140,51 @@ edge.
 
 The power of the final netlist at the typical corner (1.20 V, 25 C) is given in the following
 table. Sign-off's power check averages the whole virus run of 527 us; the steady window is the
-part between the testbench's ``virus_steady_ns`` and ``virus_end_ns`` figures.
+part between the testbench's ``virus_steady_ns`` and ``virus_end_ns`` figures. The activity of
+every window comes from the testbench's runs on the final netlist (``scripts/ir_maps.py``).
 
-===================================  ==========  ========================================
+===================================  ==========  ==================================================
 Workload                             Power       Source
-===================================  ==========  ========================================
-virus, whole run                     197.1 mW    sign-off r15 power group, and run r18
-virus, steady window                 203.3 mW    run r18
-virus, steady window at 1.25 times   254.2 mW    run r18 (212 mA on VDD)
-throughput run                       111.1 mW    run r18
-===================================  ==========  ========================================
+===================================  ==========  ==================================================
+virus, whole run                     200.35 mW   sign-off r23 power group (own run: 200.34 mW)
+virus, steady window                 207.01 mW   run r23
+virus, steady window at 1.25 times   258.76 mW   run r23 (215.6 mA on VDD)
+throughput run, whole (2,514 us)     113.11 mW   run r23
+throughput, groups 0 to 1 (410 us)   107.63 mW   run r21's netlist, the window of ``make ir_maps``
+===================================  ==========  ==================================================
+
+The whole throughput run takes about 100 minutes on the netlist, so ``make ir_maps`` now takes
+its power over the interval between its first two groups (commit dc8a687). Run r23's maps ran the
+script of the flow commit c971f7f, before that change, and so give the whole run; the window was
+run on r21's netlist, which differs from r23's only by the last ECO rounds' cells.
 
 4.2 IR drop and electromigration
 --------------------------------
 
 The block's static IR-drop limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the virus power,
 measured from its taps. The chip's own drop up to the taps adds to it, so the chip's budget must
-count the block's drop as part of the total at the block's cells. The figures of run r18 (r15
-final database, steady virus window) are given in the following table.
+count the block's drop as part of the total at the block's cells. The figures of run r23 (final
+database, steady virus window) are given in the following table.
 
 =======  ==================  ==================  ======  ===========================
-Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r15, 1.25 x
+Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r23, 1.0 x
 =======  ==================  ==================  ======  ===========================
-VDD      12.15 mV            15.19 mV            37%     9.66 mV
-VSS      11.67 mV            14.59 mV            39%     8.86 mV
+VDD      12.86 mV            16.08 mV            33%     7.52 mV
+VSS      9.48 mV             11.85 mV            51%     7.13 mV
 =======  ==================  ==================  ======  ===========================
 
 At 1.25 times the steady virus power and 125 C, the supply carries the currents of the
-following table against the kit's DC limits derated from 105 C (run r18).
+following table against the kit's DC limits derated from 105 C (run r23).
 
 =========================================  ===========  ===========  ======
 Item                                       Worst        Limit        Margin
 =========================================  ===========  ===========  ======
 tap pin (63.2 um)                          0.66 mA/um   7.75 mA/um   91%
-TopMetal2 trunk strap (29.1 um)            1.42 mA/um   7.75 mA/um   82%
-TopVia2 under a tap                        0.66 mA/cut  4.85 mA/cut  86%
-TopVia1 under a tap                        0.37 mA/cut  0.68 mA/cut  46%
-Via1 to Via4, whole grid                   0.07 mA/cut  0.19 mA/cut  64%
+TopMetal2 trunk strap (29.1 um)            1.44 mA/um   7.75 mA/um   81%
+TopVia2 under a tap                        0.67 mA/cut  4.85 mA/cut  86%
+TopVia1 under a tap                        0.38 mA/cut  0.68 mA/cut  45%
+Via4, whole grid                           0.07 mA/cut  0.19 mA/cut  64%
+Via1 to Via3, whole grid                   0.02 mA/cut  0.19 mA/cut  91%
 =========================================  ===========  ===========  ======
 
 Every power, IR and electromigration figure above is an estimate: the typical corner is used,

@@ -31,7 +31,11 @@ r18    r18-ir-em.rst            IR and EM on r15    --        --        --      
 r19    r20-closure.rst          clock tree          -0.518    -7.47     0.030   --        --     1,738,631 um2
 r20    r20-closure.rst          sign-off (open)     -0.437    -3.59     0.035   0         0      1,745,740 um2
 r21    r20-closure.rst          sign-off (partial)  -0.270    -2.26     0.032   --        --     1,746,240 um2
+r22    r23-closure.rst          ECO trials on r21   +0.022    0         0.030   --        --     --
+r23    r23-closure.rst          sign-off (open)     +0.014    0         0.032   0         0      1,746,460 um2
 =====  =======================  ==================  ========  ========  ======  ========  =====  =============
 
 The r01 figure is the unplaced netlist's; r03's is the solver alone after its clock tree and
-repair in the stock flow. A dash is a figure that the run does not give.
+repair in the stock flow. A dash is a figure that the run does not give. r22's figures are the
+flow's own slow and fast extraction of its last trial round, not a sign-off run. r21's database
+was made again by ``make gds`` at commit 584777f, byte for byte the same.

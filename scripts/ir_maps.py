@@ -39,9 +39,9 @@ WINDOWS = ("run", "steady")
 MAP_WINDOW = "steady"
 
 # The bench's throughput run gives the power of normal operation, with no
-# grid analysis. The whole run lasts 2.5 ms, which on the netlist would take
-# about 2.2 hours (the virus run went at 325 ns a second on run r21's
-# netlist), so its power is taken over one interval between two groups in
+# grid analysis. The whole run lasts 2.5 ms, which took about 100 minutes on
+# run r23's netlist (the window below took 15 minutes on r21's), so its
+# power is taken over one interval between two groups in
 # steady operation: from just after group 0 is checked (core cycle 69,783 of
 # the run, 498.4 us) to just after group 1 is checked (core cycle 127,215,
 # 908.6 us), the longest interval of the run. The log must show group 0
