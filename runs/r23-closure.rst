@@ -41,7 +41,8 @@ arrivals at the slow corner (middle of the 5% to 95% range of each net, late, wi
 from 2.72 to 2.95 ns on r21's final database.
 
 Trial rounds on r21's per-corner database, each timed afterwards on the slow corner's extraction
-of its result (``flow/corner_report.tcl``):
+of its result (the flow's ``flow/corner_spef.tcl``, read by ``flow/corner_report.tcl`` for rounds 3
+and 4 and by a script of the same reads, kept outside the repository, for round 2):
 
 ======================================================  ==========  ==========  ==================
 Round                                                   WNS (ns)    TNS (ns)    Edits
