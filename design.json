@@ -69,7 +69,6 @@
       "+test=config",
       "+test=flat",
       "+test=kink",
-   "+test=steep",
       "+test=stall +seed=2",
       "+test=queue_full",
       "+test=frames",

@@ -1208,7 +1208,7 @@ module dmi_tb;
     wait_core_cycles(10);
 
     case (test)
-      "config", "flat", "kink", "steep", "queue_full", "frames", "scan": begin
+      "config", "flat", "kink", "queue_full", "frames", "scan": begin
         gap_percent = (test == "config") ? 20 : 10;
         play();
       end

@@ -104,9 +104,9 @@ def ridges_with_step(x):
     return ridges(x) + (5.0 if x >= -15.0 else 0.0)
 
 
-def ridges_with_ramp(x):
-    """Zig-zag surface with a face 1.5 mm high over the 0.5 mm segment from x = -14.5 mm."""
-    return ridges(x) + 1.5 * min(1.0, max(0.0, (x + 14.5) / 0.5))
+def ridges_with_step_and_face(x):
+    """Zig-zag surface with the step, and a face 1.5 mm high over the 0.5 mm segment from -12 mm."""
+    return ridges_with_step(x) + 1.5 * min(1.0, max(0.0, (x + 12.0) / 0.5))
 
 
 def gentle(x):
@@ -359,10 +359,20 @@ def build_kink():
     # Both velocities are scaled up by 128, which leaves every entry point as it was but puts
     # the second derivative below 2^-16, where the reciprocal seed takes exponents below -16.
     config = probe_config(threshold=0, cap=3, wedge=2.33 * 128, part=5.9 * 128)
-    heights = heights_of(config, ridges_with_step)
+    # The face has a slope of 3 (2.75 or 3.25 with the ridge's own), so its slope word,
+    # dz << (12 - sh), sets bit 13 and leaves bits 14 and 15 clear. Every other slope of the
+    # runs lies below 8,192 or saturates at 32,767 (the step), so this is the only place where
+    # the solver converts a slope of that range to a float (dmi_i2f of stage 5).
+    heights = heights_of(config, ridges_with_step_and_face)
     config.flag_threshold = threshold_for(config, heights, [0, 1], 30)
     constants = constants_of(config, heights)
     width = 1 << config.segment_shift
+    face = (model.mm_to_pu(-12.0) - constants.xmin) // width
+    slope = (heights[face + 1] - heights[face]) << (12 - config.segment_shift)
+    on_face = [sum(1 for line in model.solve_coarse(constants, element).entry for x in line
+                   if (x - constants.xmin) // width == face) for element in range(8)]
+    case.notes.append("face segment %d, slope word %d; coarse entry points on it, elements 0 to 7: %s"
+                      % (face, slope, on_face))
     on_vertex = []
     for element in range(8):
         entry = model.solve_coarse(constants, element).entry
@@ -370,38 +380,10 @@ def build_kink():
                              if (x - constants.xmin) % width in (0, width - 1)))
     case.notes.append("coarse entry points on a vertex, elements 0 to 7: %s" % on_vertex)
 
-    case.packet(sacrificial(), "zig-zag surface, vertex every 4 mm, step at -15 mm")
+    case.packet(sacrificial(), "zig-zag surface, vertex every 4 mm, step at -15 mm, face at -12 mm")
     frame(case, config, heights)
     case.check_error()
     case.full = [(0, on_vertex.index(max(on_vertex)))]
-    case.end()
-    return case
-
-
-def build_steep():
-    case = Case("steep", plan=[2])
-    # A face of slope 3 over one segment (2.75 with the ridge's own slope): its slope word,
-    # dz << (12 - sh), is 11,264, which sets bit 13 and leaves bits 14 and 15 clear. Every other case's slopes are under 8,192
-    # or saturated at 32,767, so this is the only case that converts a slope of that range to
-    # a float (dmi_i2f of the solver's stage 5).
-    config = probe_config(threshold=0)
-    heights = heights_of(config, ridges_with_ramp)
-    config.flag_threshold = threshold_for(config, heights, [0, 1], 20)
-    constants = constants_of(config, heights)
-    width = 1 << config.segment_shift
-    face = (model.mm_to_pu(-14.5) - constants.xmin) // width
-    slope = (heights[face + 1] - heights[face]) << (12 - config.segment_shift)
-    on_face = []
-    for element in range(8):
-        entry = model.solve_coarse(constants, element).entry
-        on_face.append(sum(1 for line in entry for x in line if (x - constants.xmin) // width == face))
-    case.notes.append("face segment %d, slope word %d; coarse entry points on it, elements 0 to 7: %s"
-                      % (face, slope, on_face))
-
-    case.packet(sacrificial(), "zig-zag surface with a face of slope 3 at -14.5 mm")
-    frame(case, config, heights)
-    case.check_error()
-    case.full = [(0, on_face.index(max(on_face)))]
     case.end()
     return case
 
@@ -590,7 +572,6 @@ BUILDERS = {
     "config": build_config,
     "flat": build_flat,
     "kink": build_kink,
-    "steep": build_steep,
     "stall": build_stall,
     "queue_full": build_queue_full,
     "frames": build_frames,

@@ -12,7 +12,6 @@ RUNS=(
   "+test=config"
   "+test=flat"
   "+test=kink"
-  "+test=steep"
   "+test=stall +seed=2"
   "+test=queue_full"
   "+test=frames"
