@@ -135,22 +135,27 @@ Mutants after the run
 ---------------------
 Survivor 0 of the draw, ``u_solver.u_i2f_slope.higher[13]`` stuck at 1, had passed every run
 in r20's and r23's sign-off runs. It changes the float of a slope word between 8,192 and 16,383,
-and every slope of the testbench's runs lies below 8,192 or saturates at 32,767. The testbench's
-new run ``steep`` (e19f6c1) puts one face of slope 3 (slope word 11,264) where coarse rays of
-elements 1 to 7 enter. A bench of the mutant (the slope's converter alone replaced) fails steep
-with wrong cell signatures (cells of element 3 among them), and passes kink, flat, config and frames. The
-partial run ``signoff run signoff/dmi.toml --only bench,coverage,mutants,gatesim -j 6`` on a
-clean checkout of e19f6c1 with r23's build:
+and every slope of the testbench's runs lay below 8,192 or saturated at 32,767. A first fix was a
+thirteenth run, ``steep`` (e19f6c1): its partial run caught the mutant (24 of 30, bench 17 of 17,
+gate level 26 of 26), but the CI's design check failed it, since the specification allows at
+most 12 bench runs. The face moved into the kink run instead (08426d5): a face 1.5 mm high over
+the segment from -12 mm, beside the kink run's step, with a slope word of 13,312, where coarse
+rays of elements 0 and 4 to 7 enter (2, 1, 2, 20 and 25 points). A bench of the mutant (the
+slope's converter alone replaced) fails kink with wrong cell signatures, and the kink run passes
+on the RTL. The partial run ``signoff run signoff/dmi.toml --only design,bench,coverage,mutants,
+gatesim -j 6`` on a clean checkout of 08426d5 with r23's build:
 
 .. code-block:: text
 
-   PASS  bench        17 of 17 items passed, 128 s
-   PASS  coverage     3 of 3 items passed, 135 s
-   PASS  gatesim      26 of 26 items passed, 592 s
-   OPEN  mutants      1 of 2 items passed, 986 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  bench        16 of 16 items passed, 87 s
+   PASS  gatesim      24 of 24 items passed, 463 s
+   OPEN  mutants      1 of 2 items passed, 828 s
            fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 1 set aside)
 
-The six survivors left, and why no port sequence reaches them, are listed in signoff/pending.
+The six survivors left are those of r20's list without survivor 0; why no port sequence reaches
+them is given in signoff/pending.
 
 Liberty views against OpenSTA
 -----------------------------

@@ -21,8 +21,8 @@ commit f695e49, with seven later changes for reasons from reports and a listed d
 f7bffc3, fed5c25, 575cd26, 660e039, be2a0e1 and fa2d5c7, specification section 16). Every
 figure below comes from run r23 unless its row names another run: RTL of commit fa2d5c7, flow of
 commit c971f7f, views and sign-off from commit d3c99ab, whose clean checkout ran `make signoff`
-on r23's build (runs/r23-closure.rst). The testbench's steep run came after it (e19f6c1), and
-its partial sign-off run gives the mutant and bench rows.
+on r23's build (runs/r23-closure.rst). A face of slope 3 added to the testbench's kink run came
+after it (08426d5), and its partial sign-off run gives the mutant row.
 
 Timing is at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5% OCV
 and the specification's uncertainty, on the parasitics that the sign-off command extracts.
@@ -46,8 +46,8 @@ and the specification's uncertainty, on the parasitics that the sign-off command
 | signals on Metal1 to Metal5 | Metal2 to Metal5 | r23 floorplan check |
 | static IR drop <= 24 mV at 1.25 times virus power | own maps, steady virus window: 16.08 mV VDD, 11.85 mV VSS (margins 33% and 51%); sign-off `ir` passes (7.52 and 7.13 mV at 1.0 times, 200.35 mW); maps in runs/r23-closure.rst | r23 |
 | supply electromigration at 1.25 times virus power, 125 C | passes; worst margin 44.6% (TopVia1 under the north-east VDD tap), straps 81%, taps 91% | r23 |
-| testbench, coverage, gate-level simulation | 13 of 13 runs pass, coverage passes, gate level 26 of 26 on r23's netlists | e19f6c1 partial run (r23 whole run: 12 of 12, 24 of 24) |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (3 others proved equivalent) and 18 of 20 | e19f6c1 partial run (r23 whole run: 23 of 30) |
+| testbench, coverage, gate-level simulation | 12 of 12 runs pass, coverage passes, gate level 24 of 24 on r23's netlists | r23, and the 08426d5 partial run |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (3 others proved equivalent) and 18 of 20 | 08426d5 partial run (r23 whole run: 23 of 30) |
 | equivalence, RTL match, crossings, structure, LVS, routing, antennas, grid, DRC | pass (DRC took 5,758 s; sign-off notes that it does not check density, and that the SRAMs are black boxes to DRC and LVS) | r23 |
 
 ## Status
@@ -55,12 +55,13 @@ and the specification's uncertainty, on the parasitics that the sign-off command
 The design is not signed off. The closing `make signoff` of run r23 (a clean checkout of
 d3c99ab on r23's build) ended SIGNOFF OPEN: 29 groups pass, setup among them for the first time
 (+0.014 ns), and only mutants is open, listed in signoff/pending. runs/signoff.csv holds its
-figures (runs/r23-closure.rst). The testbench's steep run came after it (e19f6c1) and catches one
-more mutant; its partial sign-off run (bench, coverage, mutants, gate level) is in the same record.
+figures (runs/r23-closure.rst). A face of slope 3 in the testbench's kink run came after it
+(08426d5) and catches one more mutant; its partial sign-off run (design, bench, coverage,
+mutants, gate level) is in the same record.
 
 What is open, with its figure:
 
-- Mutants: 24 of 30 over all modules with the steep run (23 in the closing run), 26 needed;
+- Mutants: 24 of 30 over all modules with the kink run's face (23 in the closing run), 26 needed;
   control logic 18 of 20 passes. No port sequence reaches the six survivors; each reason is in
   signoff/pending, and the sign-off proof left each undecided.
 - Clock skew by the project's clock report: 0.625 ns at the slow corner, 0.381 ns typical and
