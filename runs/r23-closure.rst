@@ -260,8 +260,16 @@ The gap to sign-off's drop over the same whole run (4.2 mV on VDD, 1.9 mV on VSS
 200.3 mW in both) has the
 causes given in the record of r18: sign-off feeds each source as a box from the die edge 10 um
 into the TopMetal2 bar, the own check as a 10 um square centred 1 um from the edge, half of it
-outside the die, and the two place the worst pin differently. It was not isolated by a run of its
-own; the own figure is the higher one and is the one quoted.
+outside the die, and the two place the worst pin differently. To isolate the first cause, the
+analysis ran again with r23's activity (``--keep-activity``) and each source square moved 4 um
+inward, so that it lies wholly inside the die and reaches 10 um into the bar as sign-off's box
+does (a copy of the script, not committed, in its own build folder). The whole run then read
+11.54 mV on VDD and 8.47 mV on VSS at 1.0 times, against 11.70 and 9.06 mV: the source shape
+accounts for 0.16 and 0.59 mV of the gap, and 4.0 mV (VDD) and 1.3 mV (VSS) remain unexplained.
+Sign-off's worst VDD pin is ``clkload989`` at (2067.1, 129.0) um near the south macro row and its
+worst VSS pin ``clkbuf_trunk_clk_core_0`` at (2172.7, 435.1) um, where the own check's worst VDD
+pin lies, so the two analyses also spread the current differently over the central band. The own
+figure is the higher one and is the one quoted.
 
 ``em_check``: at 1.25 times the steady window (258.76 mW) the VDD taps carry 215.6 mA, as the
 power gives, and the VSS taps 206.7 mA, 4% less, since one of 41,721 via segments of the VSS grid
