@@ -267,7 +267,7 @@ does (a copy of the script, not committed, in its own build folder). The whole r
 11.54 mV on VDD and 8.47 mV on VSS at 1.0 times, against 11.70 and 9.06 mV: the source shape
 accounts for 0.16 and 0.59 mV of the gap, and 4.0 mV (VDD) and 1.3 mV (VSS) remain unexplained.
 Sign-off's worst VDD pin is ``clkload989`` at (2067.1, 129.0) um near the south macro row and its
-worst VSS pin ``clkbuf_trunk_clk_core_0`` at (2172.7, 435.1) um, where the own check's worst VDD
+worst VSS pin ``clkbuf_trunk_clk_core_0`` at (2172.7, 435.1) um, beside the own check's worst VDD
 pin lies, so the two analyses also spread the current differently over the central band. The own
 figure is the higher one and is the one quoted.
 
