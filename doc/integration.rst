@@ -149,14 +149,14 @@ Workload                             Power       Source
 virus, whole run                     200.35 mW   sign-off r23 power group (own run: 200.34 mW)
 virus, steady window                 207.01 mW   run r23
 virus, steady window at 1.25 times   258.76 mW   run r23 (215.6 mA on VDD)
+throughput, groups 0 to 1 (410 us)   107.64 mW   run r24 (r23's netlist), the window of ``make ir_maps``
 throughput run, whole (2,514 us)     113.11 mW   run r23
-throughput, groups 0 to 1 (410 us)   107.63 mW   run r21's netlist, the window of ``make ir_maps``
 ===================================  ==========  ==================================================
 
-The whole throughput run takes about 100 minutes on the netlist, so ``make ir_maps`` now takes
-its power over the interval between its first two groups (commit dc8a687). Run r23's maps ran the
-script of the flow commit c971f7f, before that change, and so give the whole run; the window was
-run on r21's netlist, which differs from r23's only by the last ECO rounds' cells.
+The whole throughput run takes about 100 minutes on the netlist, so ``make ir_maps`` takes its
+power over the interval between its first two groups, which hold the run's steady state. Run r24
+(release 1.0) ran it on r23's netlist; the whole run's figure comes from r23's maps, which ran the
+earlier script.
 
 4.2 IR drop and electromigration
 --------------------------------

@@ -33,9 +33,11 @@ r20    r20-closure.rst          sign-off (open)     -0.437    -3.59     0.035   
 r21    r20-closure.rst          sign-off (partial)  -0.270    -2.26     0.032   --        --     1,746,240 um2
 r22    r23-closure.rst          ECO trials on r21   +0.022    0         0.030   --        --     --
 r23    r23-closure.rst          sign-off (open)     +0.014    0         0.032   0         0      1,746,460 um2
+r24    r24-release.rst          release 1.0 (fail)  +0.014    0         0.032   0         0      1,746,460 um2
 =====  =======================  ==================  ========  ========  ======  ========  =====  =============
 
 The r01 figure is the unplaced netlist's; r03's is the solver alone after its clock tree and
 repair in the stock flow. A dash is a figure that the run does not give. r22's figures are the
 flow's own slow and fast extraction of its last trial round, not a sign-off run. r21's database
-was made again by ``make gds`` at commit 584777f, byte for byte the same.
+was made again by ``make gds`` at commit 584777f, byte for byte the same. r24 is release 1.0
+(commit 24a8756): ``make signoff`` and the release run on r23's database.
