@@ -271,6 +271,12 @@ proc advance_launch_clocks {block max_fanout room hold_room window} {
 set tag [expr {$round == 1 ? "eco_corners" : "eco_corners$round"}]
 report_worst_slack -max
 set window [clock_window clk_core $skew_bar]
+# From round 2 on, the setup repair does not rebuffer: on the new tree (run
+# r27) round 2 stopped in repair_timing with RSZ-0074 ("failed to build tree
+# from global routes ... found route to 1 pins, expected 2") on a solver net,
+# after RSZ-0075 on the nets it had tried to rebuffer. Sizing, pin swaps,
+# cloning and the round's own splices remain.
+set setup_flags [expr {$round == 1 ? {} : {-skip_buffering}}]
 eco_round $block $stage_out $corners_setup_margin {
   if {$round == 1} {
     buffer_slow_clock_sinks $block $clock_sink_slew $clock_sink_buffer
@@ -281,7 +287,7 @@ eco_round $block $stage_out $corners_setup_margin {
   puts "eco_corners: [buffer_slow_outputs $block $slow_output_buffer ${tag}_drive $slow_output_slew] weak drivers of long wires buffered"
   puts "eco_corners: [delay_capture_clocks $block $skew_buffer ${tag}_skew $skew_step $skew_room $skew_hold_room $window] registers behind a clock delay buffer"
   puts "eco_corners: [delay_tight_scan_inputs $block ${tag}_skew sg13g2_dlygate4sd3_1 $skew_hold_room] scan inputs behind a delay cell"
-}
+} $setup_flags
 
 # ============================================================================
 # Reports

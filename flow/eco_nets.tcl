@@ -39,15 +39,16 @@ proc destroy_touched_wires {block before stage} {
 
 # One round: incremental global route around the repair, wires of touched
 # nets destroyed, fill and detailed routing. The edits script runs in the
-# caller's scope ahead of the repair.
-proc eco_round {block stage setup_margin edits} {
+# caller's scope ahead of the repair. setup_flags go to the setup repair.
+proc eco_round {block stage setup_margin edits {setup_flags {}}} {
   global eco_setup_passes hold_margin fill_cells build_dir
   set before [net_snapshot $block]
   remove_fillers
   global_route -start_incremental
   uplevel 1 $edits
   repair_design_all_modes
-  repair_timing -setup -setup_margin $setup_margin -max_passes $eco_setup_passes -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -max_passes $eco_setup_passes -skip_last_gasp \
+    {*}$setup_flags
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
