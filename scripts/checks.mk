@@ -128,15 +128,23 @@ checks-selftest: | $(SELFTEST)
 	$(call expect_fail,clock_report,$(CHECKS_PYTHON) scripts/clock_report.py build/flow/placed.odb --build $(SELFTEST)/clock_report)
 	$(call expect_fail,clock_breakdown,$(CHECKS_PYTHON) scripts/clock_breakdown.py build/flow/placed.odb --build $(SELFTEST)/clock_breakdown)
 	$(call expect_fail,ir_maps,$(CHECKS_PYTHON) scripts/ir_maps.py build/flow/scan.odb --activity default --build $(SELFTEST)/ir_maps --threads $(CHECKS_THREADS))
-	rm -rf $(SELFTEST)/em_overload $(SELFTEST)/em_none
-	mkdir -p $(SELFTEST)/em_overload $(SELFTEST)/em_none
+	rm -rf $(SELFTEST)/em_overload $(SELFTEST)/em_none $(SELFTEST)/em_unbalanced
+	mkdir -p $(SELFTEST)/em_overload $(SELFTEST)/em_none $(SELFTEST)/em_unbalanced
 	awk '$$1 == "Total" { for (i = 2; i <= 5; i++) $$i = sprintf("%.6e", 40 * $$i) } { print }' \
 	  $(CHECKS_DIR)/ir_maps/power.steady.txt > $(SELFTEST)/em_overload/power.steady.txt
 	for net in VDD VSS; do \
 	  awk -F, 'BEGIN { OFS = "," } NR > 1 { $$7 = sprintf("%.4e", 40 * $$7) } { print }' \
 	    $(CHECKS_DIR)/ir_maps/$$net.steady.current.csv > $(SELFTEST)/em_overload/$$net.steady.current.csv; \
+	  cp $(CHECKS_DIR)/ir_maps/$$net.loc $(SELFTEST)/em_overload/; \
 	done
 	$(call expect_fail,em_check,$(CHECKS_PYTHON) scripts/em_check.py $(CHECKS_DB) --ir $(SELFTEST)/em_overload --build $(SELFTEST)/em_check)
+	awk '$$1 == "Total" { for (i = 2; i <= 5; i++) $$i = sprintf("%.6e", 1.01 * $$i) } { print }' \
+	  $(CHECKS_DIR)/ir_maps/power.steady.txt > $(SELFTEST)/em_unbalanced/power.steady.txt
+	for net in VDD VSS; do \
+	  cp $(CHECKS_DIR)/ir_maps/$$net.steady.current.csv $(CHECKS_DIR)/ir_maps/$$net.loc $(SELFTEST)/em_unbalanced/; \
+	done
+	$(call expect_fail,em_check,$(CHECKS_PYTHON) scripts/em_check.py $(CHECKS_DB) --ir $(SELFTEST)/em_unbalanced --build $(SELFTEST)/em_check)
+	@grep -q 'taps carry .* off the' $(SELFTEST)/em_check.log || { echo "selftest em_check: no gap between taps and power"; exit 1; }
 	$(call expect_fail,em_check,$(CHECKS_PYTHON) scripts/em_check.py $(CHECKS_DB) --ir $(SELFTEST)/em_none --build $(SELFTEST)/em_check)
 	$(file >$(SELFTEST)/scan_good.tcl,$(value SELFTEST_NETLIST_TCL))
 	$(CHECKS_OPENROAD) $(SELFTEST)/scan_good.tcl > $(SELFTEST)/scan_good.log 2>&1

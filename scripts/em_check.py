@@ -4,7 +4,8 @@
 # ============================================================================
 # Bad input: the currents of the IR analysis multiplied by 40 (make
 # checks-selftest), an overload that the taps and trunks cannot carry; the
-# check must fail on it, and also on a folder without the analysis.
+# power raised by 1% over currents left as they are, which the taps cannot
+# account for; and a folder without the analysis. The check must fail on each.
 import argparse
 import json
 import math
@@ -12,6 +13,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 NAME = "em_check"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -46,6 +48,17 @@ BOLTZMANN_EV = 8.617e-5
 # Via stacks under a tap: arrays within this reach of the die edge, inside
 # the tap's trunk
 TAP_REACH_UM = 80.0
+
+# Largest share by which the taps' sum may differ from the power's current.
+# PSM draws power / 1.2 V over the instances of the net and the current file
+# keeps four digits, so the sum is good to 0.05% (0.004% on run r27, against
+# the 4.1% that the bar edges lost on VSS).
+BALANCE = 0.002
+
+# Sign-off leaves no source file beside its currents, so its taps are taken
+# as the squares that ir_maps gives PSM. A source node of sign-off's outside
+# them shows up as a gap between the taps and the power.
+SOURCE_UM = 10.0
 
 # PSM names a via by the two metals that it joins
 CUT_OF = {("Metal1", "Metal2"): "Via1", ("Metal2", "Metal3"): "Via2", ("Metal3", "Metal4"): "Via3",
@@ -165,6 +178,19 @@ def read_currents(path):
     return segments
 
 
+def read_sources(path):
+    """Points and sides of a PSM source file as (x, y, size)."""
+    sources = []
+    with open(path) as handle:
+        for line in handle:
+            if line.strip():
+                x, y, size, volts = (float(value) for value in line.split(","))
+                sources.append((x, y, size))
+    if not sources:
+        raise ValueError(f"no source in {os.path.basename(path)}")
+    return sources
+
+
 def read_power(path):
     if path.endswith(".json"):
         with open(path) as handle:
@@ -198,6 +224,16 @@ class ViaIndex:
         return None
 
 
+def source_nodes(nodes, source):
+    """TopMetal2 nodes that PSM ties to one source: those in its square, else the nearest."""
+    x, y, size = source
+    half = size / 2.0 + 0.001
+    inside = {node for node in nodes if abs(node[1] - x) <= half and abs(node[2] - y) <= half}
+    if inside or not nodes:
+        return inside
+    return {min(nodes, key=lambda node: math.hypot(node[1] - x, node[2] - y))}
+
+
 def trunks_of(net, geometry):
     """TopMetal2 straps of the net that run the die's length, paired south to north by their tap."""
     die_x0, die_y0, die_x1, die_y1 = geometry["die"]
@@ -216,13 +252,25 @@ def trunks_of(net, geometry):
     return trunks
 
 
-def analyse(net, geometry, segments, scale, limits):
+def analyse(net, geometry, segments, sources, scale, limits):
     """Rows of the tap, strap and via table of one rail, and the whole grid's worst via of each cut layer."""
     die_x0, die_y0, die_x1, die_y1 = geometry["die"]
     trunks = trunks_of(net, geometry)
     problems = []
     if len(trunks) != 6 or any(len(trunk["straps"]) != 2 or trunk["bar"] is None for trunk in trunks):
         problems.append(f"{net}: {len(trunks)} taps, not six each with a bar and two straps")
+        return [], [], problems, 0.0
+
+    # Sources of each tap, by the bar under their point
+    nodes = {node for segment in segments for node in (segment[0:3], segment[3:6]) if node[0] == "TopMetal2"}
+    for trunk in trunks:
+        bar = trunk["bar"]
+        trunk["sources"] = set()
+        for source in sources:
+            if bar[0] - 0.01 <= source[0] <= bar[2] + 0.01 and bar[1] - 0.01 <= source[1] <= bar[3] + 0.01:
+                trunk["sources"] |= source_nodes(nodes, source)
+    if len(sources) != 6 or any(not trunk["sources"] for trunk in trunks):
+        problems.append(f"{net}: {len(sources)} sources, not one on each of the six taps")
         return [], [], problems, 0.0
 
     # Via arrays and the current of each
@@ -260,12 +308,16 @@ def analyse(net, geometry, segments, scale, limits):
         side = "west" if trunk["west"] else "east"
         name = f"{net} {side} y {(pin[1] + pin[3]) / 2.0:.2f}"
 
-        # The tap's current is all that leaves its bar on TopMetal2
         def inside(x, y):
             return bar[0] - 0.01 <= x <= bar[2] + 0.01 and pin[1] - 0.01 <= y <= pin[3] + 0.01
 
-        tap_current = sum(amperes for layer0, x0, y0, layer1, x1, y1, amperes in segments
-                          if layer0 == layer1 == "TopMetal2" and inside(x0, y0) != inside(x1, y1))
+        # The tap's current is all that flows into its source nodes. The
+        # edge of the bar does not see it all: the east VSS bars lie over the
+        # grid's last TopMetal1 strap, whose TopVia2 arrays feed them from
+        # below.
+        held = trunk["sources"]
+        tap_current = sum(segment[6] for segment in segments
+                          if (segment[0:3] in held) != (segment[3:6] in held))
         strap_rows = []
         for strap in trunk["straps"]:
             along = [amperes for layer0, x0, y0, layer1, x1, y1, amperes in segments
@@ -333,6 +385,7 @@ def main():
     ir = os.path.join(ROOT, options.ir)
     power_file = os.path.join(ir, f"power.{WINDOW}.txt")
     current_files = {net: os.path.join(ir, f"{net}.{WINDOW}.current.csv") for net in ("VDD", "VSS")}
+    source_files = {net: os.path.join(ir, f"{net}.loc") for net in ("VDD", "VSS")}
 
     # Sign-off's ir group leaves its segment currents for checks of the
     # project's own, at the power of its power group
@@ -340,7 +393,8 @@ def main():
         signoff = os.path.abspath(options.signoff)
         power_file = os.path.join(signoff, "report.json")
         current_files = {net: os.path.join(signoff, "ir", f"{net}.current.csv") for net in ("VDD", "VSS")}
-    inputs = [database, power_file] + list(current_files.values())
+        source_files = {}
+    inputs = [database, power_file] + list(current_files.values()) + list(source_files.values())
     missing = [os.path.relpath(path, ROOT) for path in inputs if not os.path.isfile(path)]
     if missing:
         return verdict([f"missing input {', '.join(missing)} (make ir_maps first)"])
@@ -365,6 +419,9 @@ def main():
     try:
         geometry = read_geometry(geometry_path)
         power = read_power(power_file)
+        with open(os.path.join(ROOT, "signoff/dmi.toml"), "rb") as handle:
+            configured = {net: [(x, y, SOURCE_UM) for layer, x, y in points]
+                          for net, points in tomllib.load(handle)["power"]["sources"].items()}
     except (OSError, ValueError, IndexError, KeyError, TypeError) as error:
         return verdict([f"inputs not read ({error})"])
 
@@ -382,15 +439,18 @@ def main():
     for net in ("VDD", "VSS"):
         try:
             segments = read_currents(current_files[net])
+            sources = read_sources(source_files[net]) if source_files else configured[net]
         except (OSError, ValueError) as error:
             return verdict([f"currents of {net} not read ({error})"])
-        net_rows, net_grid, problems, total = analyse(net, geometry, segments, LOAD_SCALE, limits)
+        net_rows, net_grid, problems, total = analyse(net, geometry, segments, sources, LOAD_SCALE, limits)
         failures.extend(problems)
         expected = power / SUPPLY_V
-        if total and abs(total - expected) > 0.05 * expected:
-            failures.append(f"{net}: taps carry {1000.0 * total:.1f} mA, the power gives {1000.0 * expected:.1f} mA")
+        gap = (total - expected) / expected
+        if total and abs(gap) > BALANCE:
+            failures.append(f"{net}: taps carry {1000.0 * total:.1f} mA, {100.0 * gap:+.2f}% off the "
+                            f"{1000.0 * expected:.1f} mA of the power")
         print(f"{net}: taps carry {1000.0 * total * LOAD_SCALE:.1f} mA at {LOAD_SCALE} x "
-              f"({1000.0 * total:.1f} mA at 1.0 x, {1000.0 * expected:.1f} mA from the power)")
+              f"({1000.0 * total:.2f} mA at 1.0 x, {1000.0 * expected:.2f} mA from the power, {100.0 * gap:+.3f}%)")
         rows.extend(net_rows)
         grid.extend(net_grid)
 
