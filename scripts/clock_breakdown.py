@@ -45,7 +45,7 @@ CLOCK_KINDS = [
     ("fanout split", r"_split_\d+$"),
     ("trunk", r"^clkbuf_trunk_"),
     ("balance", r"^clkbuf_balance_"),
-    ("pad", r"^clkbuf_pad_\d+$"),
+    ("pad", r"^clkbuf_pad_(grt)?\d+$"),
     ("SRAM tap chain", r"^clock_tap(_\d+)?$"),
     ("useful skew (ECO)", r"^eco_corners\d*_skew_\d+$"),
     ("slow sinks (ECO)", r"^clock_sink_\d+$"),
