@@ -63,6 +63,15 @@ set skew_hold_room       0.10
 # The clock report's bar of 0.2 ns, less room for sign-off's extraction
 set skew_bar             0.19
 
+# Register moves of the last round. The solver's stage registers sit beside
+# the logic that they feed, up to 1,500 um from the logic that drives them
+# (step_q, r27). On r27's second-round database the buffered wire to
+# step_q[11] took 0.44 ns over 1,093 um, so wire_delay is 0.4 ns a mm.
+set move_wire_delay      0.0004
+set move_launch_room     0.1
+set move_min             100
+set move_clock_reach     150
+
 # Clock advance at launch registers (round 2). The advance is measured at the
 # slow corner and is about 1.5 times that of the fast corner, whose hold it
 # costs, so the room asked on top of it is smaller than the capture side's.
@@ -264,6 +273,116 @@ proc advance_launch_clocks {block max_fanout room hold_room window} {
   return $moved
 }
 
+# Register placement along the strip (last round). A register whose D path
+# misses setup over a long wire, while the paths that it launches have
+# slack to spare, moves toward the driver of its D input until the two
+# sides' slacks meet, at wire_delay ns a um, and keeps launch_room on the
+# launch side. It takes the nearest leaf clock net of its own gated tree
+# that has room for a load and an arrival inside window, within clock_reach.
+proc clock_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc leaf_clock_nets {block} {
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL" || [dict exists $leaves [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaves [$net getName] [list [clock_root $net] $x $y [expr {[llength [$net getITerms]] - 1}] \
+      [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
+  }
+  return $leaves
+}
+
+proc move_capture_registers {block wire_delay launch_room min_move clock_reach max_fanout window margin} {
+  report_worst_slack -max
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [list [get_property $path slack] [sta::sta_to_db_pin [get_property $path endpoint]]]
+  }
+  set leaves ""
+  set moved 0
+  foreach end $ends {
+    lassign $end slack iterm
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set register [$iterm getInst]
+    set name [$register getName]
+    set clock [$register findITerm CLK]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$register getLocation] x0 y0
+    lassign [[$driver getInst] getLocation] x1 y1
+    set distance [expr {hypot($x1 - $x0, $y1 - $y0) / 1000.0}]
+    set launched [find_timing_paths -path_delay max -from [get_pins $name/CLK]]
+    if {[llength $launched] == 0} {
+      continue
+    }
+    set spare [get_property [lindex $launched 0] slack]
+    set shift [expr {min($distance, ($spare - $slack) / (2.0 * $wire_delay))}]
+    if {$shift < $min_move || $spare - $shift * $wire_delay < $launch_room} {
+      continue
+    }
+    set x [expr {round($x0 + ($x1 - $x0) * $shift / $distance)}]
+    set y [expr {round($y0 + ($y1 - $y0) * $shift / $distance)}]
+
+    # Nearest leaf of the same tree
+    if {$leaves eq ""} {
+      set leaves [leaf_clock_nets $block]
+    }
+    set root [clock_root [$clock getNet]]
+    set best ""
+    set nearest [expr {$clock_reach * 1000.0}]
+    dict for {net leaf} $leaves {
+      lassign $leaf leaf_root lx ly loads arrival
+      if {$leaf_root ne $root || $loads >= $max_fanout
+          || $arrival < [lindex $window 0] || $arrival > [lindex $window 1]} {
+        continue
+      }
+      set reach [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$reach < $nearest} {
+        set nearest $reach
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      puts [format "register move: %s skipped, no leaf of %s within %.0f um" $name $root $clock_reach]
+      continue
+    }
+    set old [[$clock getNet] getName]
+    $clock disconnect
+    $clock connect [$block findNet $best]
+    dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+    dict set leaves $old [lreplace [dict get $leaves $old] 3 3 [expr {[lindex [dict get $leaves $old] 3] - 1}]]
+    $register setLocation $x $y
+    $register setPlacementStatus PLACED
+    puts [format "register move: %s by %.0f um toward %s (slack %.3f, launch %.3f ns), clock %s to %s" \
+      $name $shift [[$driver getInst] getName] $slack $spare $old $best]
+    incr moved
+  }
+  return $moved
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -287,6 +406,9 @@ eco_round $block $stage_out $corners_setup_margin {
   puts "eco_corners: [buffer_slow_outputs $block $slow_output_buffer ${tag}_drive $slow_output_slew] weak drivers of long wires buffered"
   puts "eco_corners: [delay_capture_clocks $block $skew_buffer ${tag}_skew $skew_step $skew_room $skew_hold_room $window] registers behind a clock delay buffer"
   puts "eco_corners: [delay_tight_scan_inputs $block ${tag}_skew sg13g2_dlygate4sd3_1 $skew_hold_room] scan inputs behind a delay cell"
+  if {$round == $eco_corner_rounds} {
+    puts "eco_corners: [move_capture_registers $block $move_wire_delay $move_launch_room $move_min $move_clock_reach $max_fanout $window $corners_setup_margin] registers moved along their paths"
+  }
 } $setup_flags
 
 # ============================================================================
