@@ -66,8 +66,11 @@ set skew_bar             0.19
 # Register moves of the last round. The solver's stage registers sit beside
 # the logic that they feed, up to 1,500 um from the logic that drives them
 # (step_q, r27). On r27's second-round database the buffered wire to
-# step_q[11] took 0.44 ns over 1,093 um, so wire_delay is 0.4 ns a mm.
-set move_wire_delay      0.0004
+# step_q[11] took 0.44 ns over 1,093 um. A moved register drives its old
+# loads through a buf_8 beside it, about 0.15 ns with the longer Q wire.
+set move_wire_delay      0.00044
+set move_buffer          sg13g2_buf_8
+set move_buffer_delay    0.15
 set move_launch_room     0.1
 set move_min             100
 set move_clock_reach     150
@@ -276,9 +279,12 @@ proc advance_launch_clocks {block max_fanout room hold_room window} {
 # Register placement along the strip (last round). A register whose D path
 # misses setup over a long wire, while the paths that it launches have
 # slack to spare, moves toward the driver of its D input until the two
-# sides' slacks meet, at wire_delay ns a um, and keeps launch_room on the
-# launch side. It takes the nearest leaf clock net of its own gated tree
-# that has room for a load and an arrival inside window, within clock_reach.
+# sides' slacks meet, at wire_delay ns a um and buffer_delay for the buffer
+# that then drives its loads, and keeps launch_room on the launch side. It
+# takes the nearest leaf clock net of its own gated tree that has room for a
+# load and an arrival inside window, within clock_reach. The round's edits
+# are timed on the previous extraction, which does not see the moved wires,
+# so the buffer is placed here and not left to the repair.
 proc clock_root {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -311,7 +317,7 @@ proc leaf_clock_nets {block} {
   return $leaves
 }
 
-proc move_capture_registers {block wire_delay launch_room min_move clock_reach max_fanout window margin} {
+proc move_capture_registers {block wire_delay buffer buffer_delay launch_room min_move clock_reach max_fanout window margin} {
   report_worst_slack -max
   set ends {}
   foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
@@ -339,8 +345,8 @@ proc move_capture_registers {block wire_delay launch_room min_move clock_reach m
       continue
     }
     set spare [get_property [lindex $launched 0] slack]
-    set shift [expr {min($distance, ($spare - $slack) / (2.0 * $wire_delay))}]
-    if {$shift < $min_move || $spare - $shift * $wire_delay < $launch_room} {
+    set shift [expr {min($distance, ($spare - $buffer_delay - $slack) / (2.0 * $wire_delay))}]
+    if {$shift < $min_move || $spare - $buffer_delay - $shift * $wire_delay < $launch_room} {
       continue
     }
     set x [expr {round($x0 + ($x1 - $x0) * $shift / $distance)}]
@@ -376,8 +382,11 @@ proc move_capture_registers {block wire_delay launch_room min_move clock_reach m
     dict set leaves $old [lreplace [dict get $leaves $old] 3 3 [expr {[lindex [dict get $leaves $old] 3] - 1}]]
     $register setLocation $x $y
     $register setPlacementStatus PLACED
-    puts [format "register move: %s by %.0f um toward %s (slack %.3f, launch %.3f ns), clock %s to %s" \
-      $name $shift [[$driver getInst] getName] $slack $spare $old $best]
+    set output [[$register findITerm Q] getNet]
+    set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    splice_cell $block $buffer eco_corners_move_$moved $output $loads $register
+    puts [format "register move: %s by %.0f um toward %s (slack %.3f, launch %.3f ns), clock %s to %s, %d loads behind %s" \
+      $name $shift [[$driver getInst] getName] $slack $spare $old $best [llength $loads] $buffer]
     incr moved
   }
   return $moved
@@ -407,7 +416,7 @@ eco_round $block $stage_out $corners_setup_margin {
   puts "eco_corners: [delay_capture_clocks $block $skew_buffer ${tag}_skew $skew_step $skew_room $skew_hold_room $window] registers behind a clock delay buffer"
   puts "eco_corners: [delay_tight_scan_inputs $block ${tag}_skew sg13g2_dlygate4sd3_1 $skew_hold_room] scan inputs behind a delay cell"
   if {$round == $eco_corner_rounds} {
-    puts "eco_corners: [move_capture_registers $block $move_wire_delay $move_launch_room $move_min $move_clock_reach $max_fanout $window $corners_setup_margin] registers moved along their paths"
+    puts "eco_corners: [move_capture_registers $block $move_wire_delay $move_buffer $move_buffer_delay $move_launch_room $move_min $move_clock_reach $max_fanout $window $corners_setup_margin] registers moved along their paths"
   }
 } $setup_flags
 
