@@ -282,7 +282,8 @@ proc advance_launch_clocks {block max_fanout room hold_room window} {
 # sides' slacks meet, at wire_delay ns a um and buffer_delay for the buffer
 # that then drives its loads, and keeps launch_room on the launch side. It
 # takes the nearest leaf clock net of its own gated tree that has room for a
-# load and an arrival inside window, within clock_reach. The round's edits
+# load and an arrival inside window, within clock_reach, or else a new leaf
+# buffer beside it, a twin of a near leaf's driver. The round's edits
 # are timed on the previous extraction, which does not see the moved wires,
 # so the buffer is placed here and not left to the repair.
 proc clock_root {net} {
@@ -371,17 +372,48 @@ proc move_capture_registers {block wire_delay buffer buffer_delay launch_room mi
         set best $net
       }
     }
+
+    # Failing that, a new leaf buffer beside the register, a twin of the
+    # nearest full leaf's driver on that driver's input net
+    set parent ""
+    if {$best eq ""} {
+      set nearest [expr {$clock_reach * 1000.0}]
+      dict for {net leaf} $leaves {
+        lassign $leaf leaf_root lx ly loads arrival
+        if {$leaf_root ne $root || $arrival < [lindex $window 0] || $arrival > [lindex $window 1]} {
+          continue
+        }
+        set leaf_driver [[[$block findNet $net] getFirstOutput] getInst]
+        set upper [[$leaf_driver findITerm A] getNet]
+        set reach [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$reach < $nearest && [llength [$upper getITerms]] <= $max_fanout} {
+          set nearest $reach
+          set best $net
+          set parent [list $upper [[$leaf_driver getMaster] getName]]
+        }
+      }
+    }
     if {$best eq ""} {
       puts [format "register move: %s skipped, no leaf of %s within %.0f um" $name $root $clock_reach]
       continue
     }
     set old [[$clock getNet] getName]
-    $clock disconnect
-    $clock connect [$block findNet $best]
-    dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
-    dict set leaves $old [lreplace [dict get $leaves $old] 3 3 [expr {[lindex [dict get $leaves $old] 3] - 1}]]
+    if {[dict exists $leaves $old]} {
+      dict set leaves $old [lreplace [dict get $leaves $old] 3 3 [expr {[lindex [dict get $leaves $old] 3] - 1}]]
+    }
     $register setLocation $x $y
     $register setPlacementStatus PLACED
+    if {$parent eq ""} {
+      $clock disconnect
+      $clock connect [$block findNet $best]
+      dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+    } else {
+      lassign $parent upper master
+      set leaf_buffer [buffer_clock_loads $block $upper $master eco_corners_leaf_$moved [list $clock]]
+      set arrival [lindex [dict get $leaves $best] 4]
+      set best eco_corners_leaf_${moved}_net
+      dict set leaves $best [list $root $x $y 1 $arrival]
+    }
     set output [[$register findITerm Q] getNet]
     set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     splice_cell $block $buffer eco_corners_move_$moved $output $loads $register

@@ -49,6 +49,7 @@ CLOCK_KINDS = [
     ("SRAM tap chain", r"^clock_tap(_\d+)?$"),
     ("useful skew (ECO)", r"^eco_corners\d*_skew_\d+$"),
     ("slow sinks (ECO)", r"^clock_sink_\d+$"),
+    ("moved register leaf (ECO)", r"^eco_corners_leaf_\d+$"),
     ("leaf tree", r"^clkbuf_(leaf_)?\d+_"),
     ("dummy load", r"^clkload\d+$"),
 ]
