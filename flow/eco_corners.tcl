@@ -278,14 +278,16 @@ proc advance_launch_clocks {block max_fanout room hold_room window} {
 
 # Register placement along the strip (last round). A register whose D path
 # misses setup over a long wire, while the paths that it launches have
-# slack to spare, moves toward the driver of its D input until the two
-# sides' slacks meet, at wire_delay ns a um and buffer_delay for the buffer
-# that then drives its loads, and keeps launch_room on the launch side. It
-# takes the nearest leaf clock net of its own gated tree that has room for a
-# load and an arrival inside window, within clock_reach, or else a new leaf
-# buffer beside it, a twin of a near leaf's driver. The round's edits
-# are timed on the previous extraction, which does not see the moved wires,
-# so the buffer is placed here and not left to the repair.
+# slack to spare, moves toward the driver of its D input, onto a leaf clock
+# net of its own gated tree that lies within clock_reach of that line, has
+# room for a load and an arrival inside window. Of those leaves it takes
+# the one where the worse of its two sides keeps the most slack, at
+# wire_delay ns a um and buffer_delay for the buffer that then drives its
+# loads, with launch_room left on the launch side. A full leaf serves
+# through a new leaf buffer, a twin of its driver on the driver's input
+# net. The round's edits are timed on the previous extraction, which does
+# not see the moved wires, so the buffer is placed here and not left to the
+# repair.
 proc clock_root {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -324,7 +326,7 @@ proc move_capture_registers {block wire_delay buffer buffer_delay launch_room mi
   foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [list [get_property $path slack] [sta::sta_to_db_pin [get_property $path endpoint]]]
   }
-  set leaves ""
+  set leaves [leaf_clock_nets $block]
   set moved 0
   foreach end $ends {
     lassign $end slack iterm
@@ -340,85 +342,68 @@ proc move_capture_registers {block wire_delay buffer buffer_delay launch_room mi
     }
     lassign [$register getLocation] x0 y0
     lassign [[$driver getInst] getLocation] x1 y1
-    set distance [expr {hypot($x1 - $x0, $y1 - $y0) / 1000.0}]
+    set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
     set launched [find_timing_paths -path_delay max -from [get_pins $name/CLK]]
-    if {[llength $launched] == 0} {
+    if {[llength $launched] == 0 || $length < $min_move * 1000.0} {
       continue
     }
-    set spare [get_property [lindex $launched 0] slack]
-    set shift [expr {min($distance, ($spare - $buffer_delay - $slack) / (2.0 * $wire_delay))}]
-    if {$shift < $min_move || $spare - $buffer_delay - $shift * $wire_delay < $launch_room} {
-      continue
-    }
-    set x [expr {round($x0 + ($x1 - $x0) * $shift / $distance)}]
-    set y [expr {round($y0 + ($y1 - $y0) * $shift / $distance)}]
+    set spare [expr {[get_property [lindex $launched 0] slack] - $buffer_delay}]
 
-    # Nearest leaf of the same tree
-    if {$leaves eq ""} {
-      set leaves [leaf_clock_nets $block]
-    }
+    # Leaves along the line to the driver
     set root [clock_root [$clock getNet]]
     set best ""
-    set nearest [expr {$clock_reach * 1000.0}]
+    set best_slack $slack
     dict for {net leaf} $leaves {
       lassign $leaf leaf_root lx ly loads arrival
-      if {$leaf_root ne $root || $loads >= $max_fanout
-          || $arrival < [lindex $window 0] || $arrival > [lindex $window 1]} {
+      if {$leaf_root ne $root || $arrival < [lindex $window 0] || $arrival > [lindex $window 1]} {
         continue
       }
-      set reach [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$reach < $nearest} {
-        set nearest $reach
-        set best $net
+      set along [expr {max(0.0, min(1.0, (($lx - $x0) * ($x1 - $x0) + ($ly - $y0) * ($y1 - $y0)) / ($length * $length)))}]
+      set off [expr {hypot($x0 + ($x1 - $x0) * $along - $lx, $y0 + ($y1 - $y0) * $along - $ly) / 1000.0}]
+      set shift [expr {$along * $length / 1000.0}]
+      set worse [expr {min($slack + $shift * $wire_delay, $spare - $shift * $wire_delay)}]
+      if {$off > $clock_reach || $shift < $min_move || $spare - $shift * $wire_delay < $launch_room
+          || $worse <= $best_slack} {
+        continue
       }
-    }
-
-    # Failing that, a new leaf buffer beside the register, a twin of the
-    # nearest full leaf's driver on that driver's input net
-    set parent ""
-    if {$best eq ""} {
-      set nearest [expr {$clock_reach * 1000.0}]
-      dict for {net leaf} $leaves {
-        lassign $leaf leaf_root lx ly loads arrival
-        if {$leaf_root ne $root || $arrival < [lindex $window 0] || $arrival > [lindex $window 1]} {
-          continue
-        }
+      set upper ""
+      if {$loads >= $max_fanout} {
         set leaf_driver [[[$block findNet $net] getFirstOutput] getInst]
         set upper [[$leaf_driver findITerm A] getNet]
-        set reach [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$reach < $nearest && [llength [$upper getITerms]] <= $max_fanout} {
-          set nearest $reach
-          set best $net
-          set parent [list $upper [[$leaf_driver getMaster] getName]]
+        if {[llength [$upper getITerms]] > $max_fanout} {
+          continue
         }
+        set upper [list $upper [[$leaf_driver getMaster] getName]]
       }
+      set best [list $net $lx $ly $shift $upper $arrival]
+      set best_slack $worse
     }
     if {$best eq ""} {
-      puts [format "register move: %s skipped, no leaf of %s within %.0f um" $name $root $clock_reach]
+      puts [format "register move: %s kept, no leaf of %s along its path" $name $root]
       continue
     }
+
+    # Move, clock and output buffer
+    lassign $best net x y shift upper arrival
     set old [[$clock getNet] getName]
     if {[dict exists $leaves $old]} {
       dict set leaves $old [lreplace [dict get $leaves $old] 3 3 [expr {[lindex [dict get $leaves $old] 3] - 1}]]
     }
-    $register setLocation $x $y
+    $register setLocation [expr {round($x)}] [expr {round($y)}]
     $register setPlacementStatus PLACED
-    if {$parent eq ""} {
-      $clock disconnect
-      $clock connect [$block findNet $best]
-      dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+    if {$upper eq ""} {
+      $clock connect [$block findNet $net]
+      dict set leaves $net [lreplace [dict get $leaves $net] 3 3 [expr {[lindex [dict get $leaves $net] 3] + 1}]]
     } else {
-      lassign $parent upper master
-      set leaf_buffer [buffer_clock_loads $block $upper $master eco_corners_leaf_$moved [list $clock]]
-      set arrival [lindex [dict get $leaves $best] 4]
-      set best eco_corners_leaf_${moved}_net
-      dict set leaves $best [list $root $x $y 1 $arrival]
+      buffer_clock_loads $block [lindex $upper 0] [lindex $upper 1] eco_corners_leaf_$moved [list $clock]
+      set net eco_corners_leaf_${moved}_net
+      dict set leaves $net [list $root $x $y 1 $arrival]
     }
     set output [[$register findITerm Q] getNet]
     set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     splice_cell $block $buffer eco_corners_move_$moved $output $loads $register
-    puts [format "register move: %s by %.0f um toward %s (slack %.3f, launch %.3f ns), clock %s to %s, %d loads behind %s" \
-      $name $shift [[$driver getInst] getName] $slack $spare $old $best [llength $loads] $buffer]
+    puts [format "register move: %s by %.0f um toward %s (slack %.3f, launch %.3f ns, expected %.3f), clock %s to %s, %d loads behind %s" \
+      $name $shift [[$driver getInst] getName] $slack [expr {$spare + $buffer_delay}] $best_slack $old $net [llength $loads] $buffer]
     incr moved
   }
   return $moved
