@@ -287,7 +287,8 @@ proc advance_launch_clocks {block max_fanout room hold_room window} {
 # through a new leaf buffer, a twin of its driver on the driver's input
 # net. The round's edits are timed on the previous extraction, which does
 # not see the moved wires, so the buffer is placed here and not left to the
-# repair.
+# repair. Its scan enable is taken from a near register, because the old
+# net's long wire drew antenna diodes past the fanout limit (r27).
 proc clock_root {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -318,6 +319,25 @@ proc leaf_clock_nets {block} {
       [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
   }
   return $leaves
+}
+
+proc nearest_scan_enable {block register max_fanout} {
+  lassign [$register getLocation] x y
+  set best NULL
+  set nearest 1e12
+  foreach inst [$block getInsts] {
+    if {$inst eq $register || [set enable [$inst findITerm SCE]] eq "NULL" || [set net [$enable getNet]] eq "NULL"
+        || [llength [$net getITerms]] > $max_fanout} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set reach [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$reach < $nearest} {
+      set nearest $reach
+      set best $net
+    }
+  }
+  return $best
 }
 
 proc move_capture_registers {block wire_delay buffer buffer_delay launch_room min_move clock_reach max_fanout window margin} {
@@ -402,6 +422,18 @@ proc move_capture_registers {block wire_delay buffer buffer_delay launch_room mi
     set output [[$register findITerm Q] getNet]
     set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     splice_cell $block $buffer eco_corners_move_$moved $output $loads $register
+
+    # Scan keeps its order: the chain's wire from the old place gets a buffer
+    # at its driver, and the enable comes from the nearest register's net
+    set scan [$register findITerm SCD]
+    if {[$scan getNet] ne "NULL" && [set scan_driver [[$scan getNet] getFirstOutput]] ne "NULL"} {
+      splice_cell $block $buffer eco_corners_move_scan_$moved [$scan getNet] [list $scan] [$scan_driver getInst]
+    }
+    set enable [$register findITerm SCE]
+    set near [nearest_scan_enable $block $register $max_fanout]
+    if {$near ne "NULL"} {
+      $enable connect $near
+    }
     puts [format "register move: %s by %.0f um toward %s (slack %.3f, launch %.3f ns, expected %.3f), clock %s to %s, %d loads behind %s" \
       $name $shift [[$driver getInst] getName] $slack [expr {$spare + $buffer_delay}] $best_slack $old $net [llength $loads] $buffer]
     incr moved

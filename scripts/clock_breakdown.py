@@ -61,7 +61,7 @@ DATA_KINDS = [
     ("hold", r"^hold\d+$"),
     ("scan delay (ECO)", r"^eco_corners\d*_skew_scan_\d+$"),
     ("drive buffer (ECO)", r"^eco_corners\d*_drive_\d+$"),
-    ("moved register buffer (ECO)", r"^eco_corners_move_\d+$"),
+    ("moved register buffer (ECO)", r"^eco_corners_move_(scan_)?\d+$"),
     ("port buffer", r"^(input|output)\d+$"),
     ("repair", r"^(place|fanout|wire|rebuffer|split|load_slew|max_cap|max_length)\d+$"),
 ]
