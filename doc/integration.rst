@@ -61,19 +61,19 @@ The insertion delay from each clock port to the clock pins of the flops is given
 table for each corner in ns, with the ``A_CLK`` pins of the ten SRAMs listed apart because the tree
 advances them. A pin's figure is the midpoint of its early and late arrival with 5% on-chip
 variation, on the final database with the extracted parasitics of the corner. The figures are
-given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r23,
-with the parasitics of ``make views``. The latest flops are the registers that the ECO rounds put
-behind useful-skew buffers on purpose (up to three, about 0.13 ns each at the slow corner).
+given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r28,
+with the parasitics of ``make views``. The flops of ``clk_core`` spread over 0.19 ns at the slow
+corner, the clock report's bar, and useful skew stays inside it.
 
 ============  ======  =========  ==========  =========  =====================
 Clock         Corner  Flops min  Flops mean  Flops max  SRAM A_CLK min to max
 ============  ======  =========  ==========  =========  =====================
-``clk_core``  slow    2.554      2.691       3.179      2.137 to 2.223
-``clk_core``  typ     1.628      1.712       2.009      1.346 to 1.408
-``clk_core``  fast    1.103      1.159       1.358      0.908 to 0.950
-``clk_acq``   slow    0.840      0.873       0.923      no SRAM
-``clk_acq``   typ     0.535      0.558       0.584      no SRAM
-``clk_acq``   fast    0.357      0.374       0.399      no SRAM
+``clk_core``  slow    2.093      2.211       2.313      1.541 to 1.889
+``clk_core``  typ     1.344      1.427       1.509      0.990 to 1.215
+``clk_core``  fast    0.903      0.967       1.042      0.673 to 0.820
+``clk_acq``   slow    0.817      0.877       0.919      no SRAM
+``clk_acq``   typ     0.519      0.556       0.581      no SRAM
+``clk_acq``   fast    0.346      0.371       0.387      no SRAM
 ============  ======  =========  ==========  =========  =====================
 
 =================
@@ -86,17 +86,17 @@ skew between the block and its partner included. Each delay counts from the cloc
 at the block's registers (the insertion delay of section 2), not from the clock port.
 The measured column is the external delay plus the worst setup slack of the group at the slow
 corner, which is the most that the chip can spend outside the block. It is given by
-``scripts/port_budgets.tcl`` on the final database of run r23. The shift mode is not measured by
+``scripts/port_budgets.tcl`` on the final database of run r28. The shift mode is not measured by
 it. Hold is met at every corner with an external minimum delay of 0; the least hold slack is
-0.073 ns at the fast corner on ``s_axis_tdata``.
+0.064 ns at the fast corner on ``s_axis_tdata``.
 
 ==============================================  ========  ==============  ========  =======================================
 Ports                                           Clock     Outside budget  Measured  Path outside the block
 ==============================================  ========  ==============  ========  =======================================
-``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.16 ns   controller launch and wire to the pin
-``s_axis_tready``                               clk_acq   4.5 ns          9.02 ns   wire from the pin and controller setup
-``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.16 ns   wire from the pin and beamformer setup
-``m_axis_tready``                               clk_core  2.9 ns          3.26 ns   beamformer launch and wire to the pin
+``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.23 ns   controller launch and wire to the pin
+``s_axis_tready``                               clk_acq   4.5 ns          9.08 ns   wire from the pin and controller setup
+``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.07 ns   wire from the pin and beamformer setup
+``m_axis_tready``                               clk_core  2.9 ns          3.33 ns   beamformer launch and wire to the pin
 every port in shift mode                        both      10 ns           not run   tester paths, 40 ns period
 ==============================================  ========  ==============  ========  =======================================
 
@@ -109,28 +109,29 @@ on the ``s_axis`` side and 10 fF on every other port.
 
 Each rail enters at six TopMetal2 taps, three at each short end, and these are the block's only
 supply pins. The chip grid must connect to all twelve, over the whole pin. The taps are listed in
-the following table, with their currents at 1.25 times the steady virus power (run r23 final
+the following table, with their currents at 1.25 times the steady virus power (run r28 final
 database, typical corner, ``scripts/em_check.py``).
 
 ======  ===========  =====================  ============
 Rail    Edge         Pin (y, um)            Current
 ======  ===========  =====================  ============
-VDD     west         178.43 to 241.63       36.1 mA
-VDD     west         469.49 to 532.69       31.1 mA
-VDD     west         760.55 to 823.75       41.9 mA
-VDD     east         178.43 to 241.63       35.4 mA
-VDD     east         469.49 to 532.69       29.2 mA
-VDD     east         760.55 to 823.75       42.0 mA
-VSS     west         32.90 to 96.10         40.2 mA
-VSS     west         323.96 to 387.16       31.4 mA
-VSS     west         615.02 to 678.22       37.7 mA
-VSS     east         32.90 to 96.10         34.7 mA
-VSS     east         323.96 to 387.16       29.7 mA
-VSS     east         615.02 to 678.22       33.0 mA
+VDD     west         178.43 to 241.63       31.9 mA
+VDD     west         469.49 to 532.69       27.2 mA
+VDD     west         760.55 to 823.75       37.1 mA
+VDD     east         178.43 to 241.63       30.3 mA
+VDD     east         469.49 to 532.69       24.7 mA
+VDD     east         760.55 to 823.75       36.3 mA
+VSS     west         32.90 to 96.10         35.5 mA
+VSS     west         323.96 to 387.16       27.5 mA
+VSS     west         615.02 to 678.22       33.4 mA
+VSS     east         32.90 to 96.10         35.3 mA
+VSS     east         323.96 to 387.16       25.5 mA
+VSS     east         615.02 to 678.22       30.3 mA
 ======  ===========  =====================  ============
 
-The VDD taps carry 215.6 mA in all, as the power gives; the VSS taps' sum, 206.7 mA, is 4% less,
-since one via segment of the VSS grid lies on no via array and is left out of the check.
+Each rail's taps carry 187.5 mA in all, the current that the power gives. A tap's current is
+taken at the analysis's source nodes, since the east VSS taps are also fed from below by the
+TopVia2 arrays of the grid's last TopMetal1 strap.
 
 Every pin is 2 um wide, at x 0 to 2 um on the west edge and 4,342.96 to 4,344.96 um on the east
 edge.
@@ -146,45 +147,48 @@ every window comes from the testbench's runs on the final netlist (``scripts/ir_
 ===================================  ==========  ==================================================
 Workload                             Power       Source
 ===================================  ==========  ==================================================
-virus, whole run                     200.35 mW   sign-off r23 power group (own run: 200.34 mW)
-virus, steady window                 207.01 mW   run r23
-virus, steady window at 1.25 times   258.76 mW   run r23 (215.6 mA on VDD)
-throughput, groups 0 to 1 (410 us)   107.64 mW   run r24 (r23's netlist), the window of ``make ir_maps``
-throughput run, whole (2,514 us)     113.11 mW   run r23
+virus, whole run                     174.74 mW   run r28 (sign-off r28 power group: 175 mW)
+virus, steady window                 180.03 mW   run r28
+virus, steady window at 1.25 times   225.04 mW   run r28 (187.5 mA on each rail)
+throughput, groups 0 to 1 (410 us)   90.06 mW    run r28, the window of ``make ir_maps``
 ===================================  ==========  ==================================================
 
 The whole throughput run takes about 100 minutes on the netlist, so ``make ir_maps`` takes its
-power over the interval between its first two groups, which hold the run's steady state. Run r24
-(release 1.0) ran it on r23's netlist; the whole run's figure comes from r23's maps, which ran the
-earlier script.
+power over the interval between its first two groups, which hold the run's steady state. Release
+1.0 took 207.01 mW in the steady virus window and 107.64 mW at throughput (run r24); the
+difference is almost all clock power (run r28).
 
 4.2 IR drop and electromigration
 --------------------------------
 
 The block's static IR-drop limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the virus power,
 measured from its taps. The chip's own drop up to the taps adds to it, so the chip's budget must
-count the block's drop as part of the total at the block's cells. The figures of run r23 (final
+count the block's drop as part of the total at the block's cells. The figures of run r28 (final
 database, steady virus window) are given in the following table.
 
 =======  ==================  ==================  ======  ===========================
-Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r23, 1.0 x
+Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r28, 1.0 x
 =======  ==================  ==================  ======  ===========================
-VDD      12.86 mV            16.08 mV            33%     7.52 mV
-VSS      9.48 mV             11.85 mV            51%     7.13 mV
+VDD      15.70 mV            19.62 mV            18%     6.89 mV
+VSS      10.59 mV            13.23 mV            45%     6.51 mV
 =======  ==================  ==================  ======  ===========================
 
+The worst VDD point lies under the trunk roots at the band middle (x = 2,172.7 um), where the
+analysis reaches one Metal1 rail through two narrow pieces of its mesh. Elsewhere the worst VDD
+drop is 7.54 mV at 1.0 times (run r28).
+
 At 1.25 times the steady virus power and 125 C, the supply carries the currents of the
-following table against the kit's DC limits derated from 105 C (run r23).
+following table against the kit's DC limits derated from 105 C (run r28).
 
 =========================================  ===========  ===========  ======
 Item                                       Worst        Limit        Margin
 =========================================  ===========  ===========  ======
-tap pin (63.2 um)                          0.66 mA/um   7.75 mA/um   91%
-TopMetal2 trunk strap (29.1 um)            1.44 mA/um   7.75 mA/um   81%
-TopVia2 under a tap                        0.67 mA/cut  4.85 mA/cut  86%
-TopVia1 under a tap                        0.38 mA/cut  0.68 mA/cut  45%
-Via4, whole grid                           0.07 mA/cut  0.19 mA/cut  64%
-Via1 to Via3, whole grid                   0.02 mA/cut  0.19 mA/cut  91%
+tap pin (63.2 um)                          0.59 mA/um   7.75 mA/um   92%
+TopMetal2 trunk strap (29.1 um)            1.27 mA/um   7.75 mA/um   84%
+TopVia2 under a tap                        0.58 mA/cut  4.85 mA/cut  88%
+TopVia1 under a tap                        0.33 mA/cut  0.68 mA/cut  52%
+Via4, whole grid                           0.06 mA/cut  0.19 mA/cut  69%
+Via1 to Via3, whole grid                   0.02 mA/cut  0.19 mA/cut  90%
 =========================================  ===========  ===========  ======
 
 Every power, IR and electromigration figure above is an estimate: the typical corner is used,
@@ -228,7 +232,9 @@ flops of the ``clk_acq`` domain and is shifted by ``clk_acq``; chains 1 to 7 hol
 flops, 1,583 each and 1,584 on chain 7, and are shifted by ``clk_core``. The chains are listed in
 the following table, with the lengths that ``scripts/scan_shift.py`` (``make scan_shift``) traced
 and then measured by shifting a pattern through the final netlist of run r20. The ECO rounds of
-later runs add delay cells ahead of some scan inputs, and no flop, so the lengths stand.
+later runs add delay cells and buffers ahead of some scan inputs, and no flop, and a register
+that the last round moves keeps its place in its chain, so the lengths stand (``scan_shift``
+passes on run r28).
 
 =======  ============  ============  ============  ===========
 Chain    Scan input    Scan output   Clock         Length
