@@ -909,6 +909,17 @@ keeps the skew between Gray-code bits below one period of either clock, so a syn
 captures two pointer changes at once, and it keeps the FIFO data ahead of the pointer that
 announces it.
 
+The solver's 32 stages spread over about 2,300 um of the strip, and a few stage registers sit
+beside the logic that they feed, far from the logic that drives them. The Newton step register
+``step_q`` (stage 26 to 27) is the worst case: its conversion logic lies near x = 2,300 um and the
+register near its stage-27 loads at x = 3,480 to 3,810 um, so the D path carries a buffered wire
+of 1,100 um (about 0.48 ns at the slow corner) while the paths that the register launches keep
+0.64 to 0.86 ns. The last per-corner ECO round moves such a register along its D path onto a
+leaf clock net of its own gated tree, where the worse of its two paths keeps the most slack, and
+drives its old loads through a sg13g2_buf_8 beside it. Its scan chain keeps its order. The
+estimate takes 0.44 ns a mm of buffered wire and 0.15 ns for the buffer, and leaves 0.1 ns on
+the launch side. No RTL register is added, so the step stays at 32 cycles.
+
 =================
 16 RTL freeze
 =================
