@@ -37,6 +37,7 @@ r24    r24-release.rst          release 1.0 (fail)  +0.014    0         0.032   
 r25    r25-clock-breakdown.rst  clock of r23        --        --        --      --        --     --
 r26    r26-patience.rst         mutants, patience   --        --        --      --        --     --
 r27    r27-clock-tree.rst       ECO round 1         -0.300    -0.786    0.039   0         0      1,684,211 um2
+r28    r28-closure.rst          sign-off            -0.064    -0.149    0.038   0         0      1,684,589 um2
 =====  =======================  ==================  ========  ========  ======  ========  =====  =============
 
 The r01 figure is the unplaced netlist's; r03's is the solver alone after its clock tree and
@@ -47,4 +48,6 @@ was made again by ``make gds`` at commit 584777f, byte for byte the same. r24 is
 clock power and insertion of r23's database, rebuilt by ``make`` at 684eec2 with r23's cell count
 and cell area (113,448 cells, 1,746,459.8 um2 in the final stage's report). r27
 is the first run of the rebuilt clock tree; its figures are those of its first per-corner ECO round
-on its own slow and fast extraction, since the second round stopped with a tool error.
+on its own slow and fast extraction, since the second round stopped with a tool error. r28 takes
+r27's database through the last three per-corner rounds and the final stage (flow of 18bb270);
+its figures are the whole sign-off run's.

@@ -9,9 +9,9 @@ in IHP SG13G2 with ten kit SRAM macros, at 140 MHz (`clk_core`) with a 100 MHz a
 (`clk_acq`). The specification is [doc/specification.rst](doc/specification.rst) and the port-level
 behaviour is in [doc/interface.rst](doc/interface.rst).
 
-![final layout](runs/r23-final.png)
+![final layout](runs/r28-final.png)
 
-*Final layout, run r23 (runs/r23-closure.rst): SRAM macros in grey in the north and south rows,
+*Final layout, run r28 (runs/r28-closure.rst): SRAM macros in grey in the north and south rows,
 standard-cell density in green, TopMetal2 trunks hatched (VDD red, VSS blue), pin windows outlined.*
 
 ## Targets and results
@@ -19,93 +19,88 @@ standard-cell density in green, TopMetal2 trunks hatched (VDD red, VSS blue), pi
 The targets are the specification's limits (signoff/dmi.limits.toml). The RTL is frozen at
 commit f695e49, with seven later changes for reasons from reports and a listed defect (9481151,
 f7bffc3, fed5c25, 575cd26, 660e039, be2a0e1 and fa2d5c7, specification section 16). Every
-figure below comes from run r24, release 1.0: commit 24a8756, whose clean checkout
-ran `make signoff` and then the release run on the database of run r23 (runs/r24-release.rst);
-r23 made that database from the RTL of fa2d5c7 and the flow of c971f7f (runs/r23-closure.rst).
-A row that names another run or commit takes its figure from there.
+figure below comes from run r28 on main, the rebuilt clock network of release 1.1 (not yet
+released): the flow of commit 18bb270 made the final database from the RTL of fa2d5c7, and the
+whole `signoff run` and the own checks ran on it (runs/r28-closure.rst). The figures of release
+1.0 (commit 24a8756, run r24, runs/r24-release.rst) follow in parentheses where they differ. A
+row that names another run or commit takes its figure from there.
 
 Timing is at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5% OCV
 and the specification's uncertainty, on the parasitics that the sign-off command extracts.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| `clk_core` 140 MHz, setup slack >= 0 | met: setup WNS +0.014 ns, no endpoint misses (r20 -0.437 ns, 22 endpoints; r21 -0.270 ns) | r24, 24a8756 |
-| `clk_acq` 100 MHz, setup | met | r24, 24a8756 |
-| shift mode (40 ns), setup and hold | met at every corner | r24, 24a8756 |
-| hold at every corner, both modes | met (0.032 ns worst) | r24, 24a8756 |
-| I/O budgets from the mean clock arrival, port skew | met (`sdc`, `constrained`, `exceptions`, `clocks`); measured budgets per corner in doc/integration.rst | r24, 24a8756 |
-| clock slew <= 150 ps (typical) | met (`clocks` group passes) | r24, 24a8756 |
-| clock skew <= 0.2 ns (own clock report) | 0.625 ns slow, 0.381 ns typical, 0.257 ns fast: fails at every corner; the ECO rounds' useful skew moves registers on purpose, and sign-off timing passes with it (r20: 0.345 ns slow) | r24, 24a8756 |
-| SRAM clock advance 0.3 to 0.7 ns | all ten SRAMs within the range at the slow corner (0.430 to 0.578 ns) | r24, 24a8756 |
-| slew, capacitance, fanout | met (`electrical` group passes) | r24, 24a8756 |
+| `clk_core` 140 MHz, setup slack >= 0 | missed: setup WNS -0.064 ns, 5 of 23,283 endpoints, -0.149 ns in all, in the solver (release 1.0: +0.014 ns) | r28, 18bb270 |
+| `clk_acq` 100 MHz, setup | met | r28, 18bb270 |
+| shift mode (40 ns), setup and hold | met at every corner | r28, 18bb270 |
+| hold at every corner, both modes | met (0.038 ns worst) | r28, 18bb270 |
+| I/O budgets from the mean clock arrival, port skew | met (`sdc`, `constrained`, `exceptions`, `clocks`); measured budgets and insertion per corner in doc/integration.rst | r28, 18bb270 |
+| clock slew <= 150 ps (typical) | met (`clocks` group passes) | r28, 18bb270 |
+| clock skew <= 0.2 ns (own clock report) | met: 0.190 ns slow, 0.165 ns typical, 0.164 ns fast (release 1.0: 0.625, 0.381 and 0.257 ns, failed) | r28, 18bb270 |
+| SRAM clock advance 0.3 to 0.7 ns | all ten SRAMs within the range at the slow corner (0.311 to 0.633 ns) | r28, 18bb270 |
+| clock insertion and power | `clk_core` flops at 2.093 to 2.313 ns at the slow corner (release 1.0: 2.554 to 3.179 ns); clock power at the throughput workload 25.57 mW in the clock group, 56.46 mW with the flops' clock pins (release 1.0: 42.84 and 74.03 mW, so 40% and 24% less) | r28, 18bb270 |
+| slew, capacitance, fanout | met (`electrical` group passes) | r28, 18bb270 |
 | group interval, two-lane equivalent <= 32,000 cycles | 28,716 (57,432 cycles with `LANES` = 1) | testbench throughput run, 24a8756 |
 | Newton step <= 32 cycles | holds: assertion in the solver, every testbench run | testbench, 24a8756 |
-| about 32,000 cells (specification ceiling 64,000, size check 96,000 without buffers and ties) | 96,317 cells after synthesis, 91,499 without buffers and ties (size check passes); plan missed by a factor of three; 113,448 cells after the ECO rounds | r24, 24a8756 |
-| starting utilisation 52%, strip of about 5:1 | 52.36% at the frozen outline, core 4,335.36 x 873.18 um (4.97:1); 63.72% after routing | r24, 24a8756 |
-| full scan, eight chains | chain 0 the clk_acq flops (290), chains 1 to 7 the clk_core flops (1,583 or 1,584 each) | r24, 24a8756 (floorplan check, scan shift) |
-| signals on Metal1 to Metal5 | Metal2 to Metal5 | r24, 24a8756 (floorplan check) |
-| static IR drop <= 24 mV at 1.25 times virus power | own maps, steady virus window: 16.08 mV VDD, 11.85 mV VSS (margins 33% and 51%); sign-off `ir` passes (7.52 and 7.13 mV at 1.0 times, 200.35 mW); maps in runs/r23-closure.rst | r24, 24a8756 |
-| supply electromigration at 1.25 times virus power, 125 C | passes; worst margin 44.6% (TopVia1 under the north-east VDD tap), straps 81%, taps 91% | r24, 24a8756 |
-| testbench, coverage, gate-level simulation | 12 of 12 runs pass, coverage passes, gate level 24 of 24 on r23's netlists | r24, 24a8756 |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (3 others proved equivalent) and 18 of 20: open | r24, 24a8756 (r23's run on d3c99ab: 23 of 30) |
-| equivalence, RTL match, crossings, structure, LVS, routing, antennas, grid, DRC | pass (DRC took 4,734 s; sign-off notes that it does not check density, and that the SRAMs are black boxes to DRC and LVS) | r24, 24a8756 |
+| about 32,000 cells (specification ceiling 64,000, size check 96,000 without buffers and ties) | 96,317 cells after synthesis, 91,499 without buffers and ties (size check passes); plan missed by a factor of three; 113,625 cells after the ECO rounds | r28, 18bb270 |
+| starting utilisation 52%, strip of about 5:1 | 52.36% at the frozen outline, core 4,335.36 x 873.18 um (4.97:1); 62.09% after routing | r28, 18bb270 |
+| full scan, eight chains | chain 0 the clk_acq flops (290), chains 1 to 7 the clk_core flops (1,583 or 1,584 each) | r28, 18bb270 (floorplan check, scan shift) |
+| signals on Metal1 to Metal5 | Metal2 to Metal5 | r28, 18bb270 (floorplan check) |
+| static IR drop <= 24 mV at 1.25 times virus power | own maps, steady virus window: 19.62 mV VDD, 13.23 mV VSS (margins 18% and 45%; release 1.0: 16.08 and 11.85 mV); sign-off `ir` passes (6.89 and 6.51 mV at 1.0 times, 175 mW) | r28, 18bb270 |
+| supply electromigration at 1.25 times virus power, 125 C | passes; worst margin 51.8% (TopVia1 under the north-west VDD tap), straps 84%, taps 92% | r28, 18bb270 |
+| testbench, coverage, gate-level simulation | 12 of 12 runs pass, coverage passes, gate level 24 of 24 on r28's netlists | r28, 18bb270 |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (3 others proved equivalent) and 18 of 20: open | r28, 18bb270 |
+| equivalence, RTL match, crossings, structure, LVS, routing, antennas, grid, DRC | pass (DRC took 5,608 s; sign-off notes that it does not check density, and that the SRAMs are black boxes to DRC and LVS) | r28, 18bb270 |
 
 ## Status
 
-The design is not signed off. Release 1.0 is commit 24a8756 (releases are named by commit; the history carries no tag), and
-it is rebuilt by `git checkout 24a8756` in a clean clone followed by `make signoff`. Its clean checkout
-ran `make signoff` on the database of run r23 and then `signoff run signoff/dmi.toml --release`
-(run r24, runs/r24-release.rst). `make signoff` ends SIGNOFF OPEN: 29 groups pass, setup among
-them (+0.014 ns), and only mutants is open; its own checks pass except the clock report. The
-release run ends SIGNOFF FAIL on mutants alone, since its bars allow nothing open (30 groups
-pass). The requirements let the hand-off and the release go on from the best routed database
-once a target has missed three different, well-founded attempts, as the mutants and the clock
-skew have. The bench time was measured after the release's sources were fixed. Each of the
-three stands in signoff/pending with its figure and cause.
+The design is not signed off, and release 1.1 is not made. Run r28 took the rebuilt clock
+network (specification section 13) through the per-corner ECO rounds, the final stage, the whole
+`signoff run` and the project's own checks. The sign-off run ended SIGNOFF FAIL: 28 groups pass,
+`slack` failed on setup, `record` failed because runs/signoff.csv still held release 1.0's cell
+area and power (renewed from r28 since), and mutants is open. The own checks all pass, the clock
+report among them, which failed on release 1.0. Setup misses by 0.064 ns at five solver
+endpoints. Three are stage registers whose D paths cross the strip (`step_q[3]`, `step_q[2]` and
+`fdz1_q[11]`, -0.034 to -0.004 ns): the last per-corner round now moves such registers toward
+their drivers (specification section 15), which took the Newton step register's worst bit from
+-0.205 to -0.034 ns. The other two, `target_x_product_q[20]` and `[21]` (-0.064 and -0.037 ns), are
+launched by `u_solver/ring[169]` 1,000 um east of their logic, which the moves do not reach. The failing endpoints, their cause and the attempts are in
+signoff/pending and runs/r28-closure.rst.
 
-Work toward release 1.1, a rebuilt clock network on the same RTL and outline, is under way and
-is not yet released. The flow on main builds the new tree (specification section 13): a buffer
-at the `clk_core` pin, trunk spans of up to 1,400 um, leaf-tree buffers sized by load, a second
-balance on the global routes and a size trim on the extracted wires at the ECO stage. Run r27
-(runs/r27-clock-tree.rst) took it through detailed routing: the clock arrives at the flops
-0.49 ns earlier on average at the slow corner (2.117 ns against 2.608 ns on release 1.0's routed
-database, both before the ECO stage), the clock power at the throughput workload falls from
-42.84 to 25.39 mW (74.03 to 56.29 mW with the flops' clock pins, 24% less; total 107.64 to
-89.85 mW) because the leaf trees' buffers are sized by load, and setup after routing is
--0.582 ns against -0.635 ns.
-Its spread after routing is 0.312 ns at the slow corner; the ECO stage's size trim on the
-extracted wires brings it within the bar, and the project's clock report passes on the ECO
-stage's database at every corner (0.190, 0.158 and 0.150 ns slow, typical and fast; SRAM clock
-advance 0.311 to 0.633 ns), with setup at -0.421 ns there (release 1.0's ECO stage: -0.597 ns).
-Its first per-corner ECO round ends at -0.300 ns of setup on the slow corner's extraction (release
-1.0: -0.270 ns after its first round), still within the clock report's bar; the second round
-stopped on a tool error (RSZ-0074 in `repair_timing`), and release 1.0's last 0.27 ns came from
-useful skew that the bar no longer allows, so setup needs the cross-strip solver paths fixed at
-their cause. Sign-off and the release run of the new tree are still to come, so the targets table
-above and the open items below stay those of release 1.0. Note that `make signoff` on main builds
-the new tree and, until the second round's tool error is worked round, stops in the per-corner
-ECO stage; release 1.0's results come from its own commit. The clock power and insertion of
-release 1.0 are broken down in run r25 (runs/r25-clock-breakdown.rst).
+Release 1.0 is commit 24a8756 (releases are named by commit; the history carries no tag), and
+it is rebuilt by `git checkout 24a8756` in a clean clone followed by `make signoff`. Its clean
+checkout ran `make signoff` on the database of run r23 and then `signoff run signoff/dmi.toml
+--release` (run r24, runs/r24-release.rst): SIGNOFF OPEN with mutants alone open, setup at
++0.014 ns, and the clock report failing. `make signoff` on main now builds the new tree through
+the per-corner rounds (their setup repair no longer rebuffers from round 2 on, since
+`repair_timing` stopped there with RSZ-0074 in run r27), and the hand-off views in views/ and
+the figures of doc/integration.rst are run r28's. The clock power and insertion of release 1.0
+are broken down in run r25 (runs/r25-clock-breakdown.rst), and those of the new tree in runs
+r27 and r28.
 
 What is open, with its figure:
 
+- Setup on the new tree: -0.064 ns at five solver endpoints (above and signoff/pending).
 - Mutants: 24 of 30 over all modules, 26 needed; control logic 18 of 20 passes. No port sequence
   reaches the six survivors; each reason is in signoff/pending, and the sign-off proof left each
   undecided. The row's reason starts with `tool:`, because the command does not apply `patience`
   to the mutant proof as its help states: the proof's CPU limit is 20 s at patience 1 and at 12
-  (run r26, runs/r26-patience.rst). The same proofs run by hand at 240 s, which stand in for it,
-  decided none of the eight survivors. Attempts: the reset_core run's check of the release edge, the kink run's face of
-  slope 3 (08426d5), and probes of the queue in normal, stalled and stress frames
-  (runs/r24-release.rst).
-- Clock skew by the project's clock report: 0.625 ns at the slow corner, 0.381 ns typical and
-  0.257 ns fast against 0.2 ns. The ECO rounds' useful skew moves registers on purpose and
-  sign-off timing passes with it; every SRAM clock advance is within 0.3 to 0.7 ns
-  (signoff/pending). Attempts: r17's designed trunk (0.402 ns), r20's SRAM taps (0.345 ns).
+  (run r26, runs/r26-patience.rst), and again in r28's rerun of the check alone. The same proofs
+  run by hand at 240 s, which stand in for it, decided none of the eight survivors. Attempts: the
+  reset_core run's check of the release edge, the kink run's face of slope 3 (08426d5), and
+  probes of the queue in normal, stalled and stress frames (runs/r24-release.rst).
 - Bench time: the twelve testbench runs take 51.7 s together alone, four at a time (the frames
   run 33.0 s), against the plan's 40 s; sign-off's bench check passes and notes 74 to 88 s under
   load (runs/r24-release.rst).
 - Size: 96,317 cells against the planned 32,000 (the solver alone is about 65,000; the
   specification's unit table gives the parts). The size check passes.
+- The analysis of the own IR maps reaches the Metal1 rail under the trunk roots at the band
+  middle through two narrow pieces of its mesh, which sets the worst VDD point (15.70 mV at
+  1.0 times against 7.54 mV elsewhere, run r28). Whether the analysis's layer resistances, which
+  come from the platform's RC settings, match the kit's sheet resistances has not been checked.
+- The tree builder's 1,049 dummy loads remain (2.75 mW at throughput), and the clock rises from
+  the pin to the band on Metal4 and Metal5, 0.2 ns above the reachable insertion of
+  specification section 13.2.
 - The lane repeats the instance shape of its twelve adders (the duplicates tool lists it); it is
   not folded, since the RTL is frozen.
 
