@@ -166,6 +166,15 @@ final netlist):
    window throughput: power 90.06 mW
    ir_maps: PASS
 
+.. image:: r28-ir-VDD-1p00x.png
+   :width: 100%
+.. image:: r28-ir-VDD-1p25x.png
+   :width: 100%
+.. image:: r28-ir-VSS-1p00x.png
+   :width: 100%
+.. image:: r28-ir-VSS-1p25x.png
+   :width: 100%
+
 VDD rose from release 1.0's 16.08 mV at 1.25 times although the power fell from 207.01 to
 180.03 mW. A comparison of r25's maps (release 1.0) with r27's on 50 um tiles found the rise
 in one tile only (x 2,150 to 2,200 um, y 400 to 450 um, +2.82 mV at 1.0 times), while the mean
