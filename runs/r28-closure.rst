@@ -193,7 +193,10 @@ last TopMetal1 strap, whose TopVia2 arrays feed them from below, and only the cu
 crossed the bars' edges on TopMetal2 was counted (6.16 mA at 1.0 times on r27's database). The
 check now fails when the taps' sum and the power's current differ by more than 0.2%, and
 ``make checks-selftest`` has a bad input for it (the power raised by 1% over unchanged
-currents), which it was seen to fail. On r28:
+currents), which it was seen to fail. The whole ``make -f scripts/checks.mk checks-selftest`` ran
+afterwards on r28's build and ended ``checks-selftest: every check failed on its bad input``
+(the new case: ``em_check: FAIL VDD: taps carry 150.0 mA, -0.99% off the 151.5 mA of the
+power``). On r28:
 
 .. code-block:: text
 
