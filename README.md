@@ -63,9 +63,12 @@ report among them, which failed on release 1.0. Setup misses by 0.064 ns at five
 endpoints. Three are stage registers whose D paths cross the strip (`step_q[3]`, `step_q[2]` and
 `fdz1_q[11]`, -0.034 to -0.004 ns): the last per-corner round now moves such registers toward
 their drivers (specification section 15), which took the Newton step register's worst bit from
--0.205 to -0.034 ns. The other two, `target_x_product_q[20]` and `[21]` (-0.064 and -0.037 ns), are
-launched by `u_solver/ring[169]` 1,000 um east of their logic, which the moves do not reach. The failing endpoints, their cause and the attempts are in
-signoff/pending and runs/r28-closure.rst.
+-0.205 to -0.034 ns. The other two, `target_x_product_q[20]` and `[21]` (-0.064 and
+-0.037 ns), are launched by `u_solver/ring[169]` 1,000 um east of their logic, which the moves
+do not reach. The failing endpoints, their cause and the attempts are in signoff/pending and
+runs/r28-closure.rst. Rounds 2 to 4 of r28 ran by hand on r27's databases with the commands and
+flow of `make eco-corners` at 18bb270, so `make signoff` on a clean checkout of main rebuilds
+the same stages.
 
 Release 1.0 is commit 24a8756 (releases are named by commit; the history carries no tag), and
 it is rebuilt by `git checkout 24a8756` in a clean clone followed by `make signoff`. Its clean
