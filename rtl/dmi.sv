@@ -626,8 +626,12 @@ module dmi
     .cell_discard  (cell_discard)
   );
 
-  // The lanes run in step from reset under equal stalls, so they take each cell in the same cycle
+  // Every lane decides at the same column from the same offer and takes the cell only on
+  // this handshake, so the lanes take each cell in the same cycle
+  logic cell_take;
+
   assign cell_ready = &lane_ready;
+  assign cell_take  = cell_valid & cell_ready;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     dmi_lane #(
@@ -640,6 +644,7 @@ module dmi
       .stall         (stall_lane[l]),
       .cell_valid    (cell_valid),
       .cell_ready    (lane_ready[l]),
+      .cell_take     (cell_take),
       .cell_a        (cell_a),
       .cell_b        (cell_b),
       .cell_c        (cell_c),

@@ -90,7 +90,9 @@ module dmi_acq_if (
     end
   end
 
-  // Storage, one gated clock per entry
+  // Storage, one gated clock per entry. The pointers say which entries hold
+  // data, so the words take no reset: a word that the core side may still
+  // read after an acquisition reset keeps its value until it is written again.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     dmi_clock_gate u_gate (
       .clk         (clk_acq),
@@ -101,12 +103,8 @@ module dmi_acq_if (
 
     logic [32:0] entry;
 
-    always_ff @(posedge entry_clk[i] or negedge rst_acq_n) begin
-      if (!rst_acq_n) begin
-        entry <= '0;
-      end else begin
-        entry <= {s_axis_tlast, s_axis_tdata};
-      end
+    always_ff @(posedge entry_clk[i]) begin
+      entry <= {s_axis_tlast, s_axis_tdata};
     end
 
     assign storage[i] = entry;

@@ -13,6 +13,7 @@ module dmi_lane #(
   // Cell from the fetch
   input  logic               cell_valid,
   output logic               cell_ready,
+  input  logic               cell_take,
   input  dmi_pkg::map_word_t cell_a,
   input  dmi_pkg::map_word_t cell_b,
   input  dmi_pkg::map_word_t cell_c,
@@ -53,9 +54,11 @@ module dmi_lane #(
   localparam int LOAD_FIRST = 2 - LATENCY;
   localparam int LOAD_LAST  = LOAD_FIRST + 3;
 
-  // Every lane shape takes its cell in the same cycle, so the lanes of one
-  // engine hand the fetch one common ready.
-  localparam int TAKE_COLUMN = 4;
+  // Every lane shape decides to load at the same column, from the offer that
+  // stood in the column before, and takes its cell in the same cycle, so the
+  // lanes of one engine hand the fetch one common ready.
+  localparam int DECIDE_COLUMN = 0;
+  localparam int TAKE_COLUMN   = 4;
 
   // Row shift of the difference table, binomial coefficients
   localparam int SHIFT_1 = ROW_FIRST;
@@ -83,7 +86,7 @@ module dmi_lane #(
   logic [2:0] row_count;
   logic       row_busy;
   logic       window;
-  logic       load_begin;
+  logic       decide;
   logic       loading;
   logic       loaded;
   logic       setup_cycle;
@@ -100,10 +103,15 @@ module dmi_lane #(
   logic [5:0] next_element;
   logic       next_discard;
 
+  // A load runs from the decision to the take while the offer stands; an
+  // offer withdrawn in between (the fetch unit's restart at a swap) ends it
+  // untaken, and the lane then idles until the next decision. The cell
+  // registers are written only on the fetch unit's handshake.
   assign window       = ~row_busy | (row_count == ROW_LAST);
-  assign load_begin   = (column == 3'(LOAD_FIRST)) & window & cell_pending;
-  assign setup_cycle  = load_begin | (loading & (column <= 3'(LOAD_LAST)));
-  assign cell_ready   = loading & (column == 3'(TAKE_COLUMN));
+  assign decide       = (column == 3'(DECIDE_COLUMN)) & window & cell_pending;
+  assign setup_cycle  = ((LOAD_FIRST == DECIDE_COLUMN) & decide)
+                      | (loading & (column >= 3'(LOAD_FIRST)) & (column <= 3'(LOAD_LAST)));
+  assign cell_ready   = loading & cell_valid & (column == 3'(TAKE_COLUMN));
 
   // One copy of the row select and of each cell select for each operand
   // word, so that no single flop drives the four words' gates. The selects
@@ -134,7 +142,7 @@ module dmi_lane #(
   // Operand selects, ring and stack controls are registered from the column
   // one cycle ahead, because each of them drives a whole datapath word.
   // A cell starts loading only if it was already offered in the cycle
-  // before, since its first column is registered in that cycle.
+  // before the decision, since a lane's first column is registered then.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_update  <= 1'b0;
@@ -143,7 +151,7 @@ module dmi_lane #(
     end else begin
       ring_update  <= ~window & (column >= 3'd1) & (column <= 3'd4);
       row_load     <= (column == 3'd6);
-      cell_pending <= cell_valid & ~cell_ready;
+      cell_pending <= cell_valid & ~cell_take;
     end
   end
 
@@ -165,14 +173,14 @@ module dmi_lane #(
     end else begin
       column <= column + 3'd1;
 
-      if (column == 3'(LOAD_FIRST)) begin
-        loading <= load_begin;
-      end else if (column == 3'(TAKE_COLUMN)) begin
+      if (column == 3'(DECIDE_COLUMN)) begin
+        loading <= decide & cell_valid;
+      end else if ((column == 3'(TAKE_COLUMN)) | ~cell_valid) begin
         loading <= 1'b0;
       end
 
-      // Cell taken
-      if (cell_ready) begin
+      // Cell taken, on the fetch unit's handshake
+      if (cell_take) begin
         loaded       <= 1'b1;
         next_row     <= cell_row;
         next_col     <= cell_col;

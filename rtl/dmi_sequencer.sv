@@ -189,6 +189,7 @@ module dmi_sequencer
       active_group   <= '0;
       active_parity  <= 1'b0;
       active_bank    <= 1'b0;
+      active_stress  <= 1'b0;
       swap           <= 1'b0;
       blank          <= '0;
       fetch_finished <= 1'b0;
@@ -200,12 +201,15 @@ module dmi_sequencer
         retired <= 1'b1;
       end
 
-      // Inputs from the old group may lag the swap, so they are ignored for three cycles
+      // Inputs from the old group may lag the swap, so they are ignored for three cycles.
+      // The group's mode is taken from its frame's set at the swap, while that frame holds
+      // the set, because a retired frame's set takes the next frame's copy.
       if (swap_ready) begin
         active_valid   <= 1'b1;
         active_group   <= next_group;
         active_parity  <= next_parity;
         active_bank    <= inactive_bank;
+        active_stress  <= set_stress[next_parity];
         blank          <= 2'd3;
         fetch_finished <= 1'b0;
         retired        <= 1'b0;
@@ -221,7 +225,6 @@ module dmi_sequencer
   end
 
   assign fetch_start   = swap;
-  assign active_stress = set_stress[active_parity];
   assign swap_waiting  = active_valid & fetch_finished;
 
   // Lanes rest while nothing is ready to interpolate, except in stress frames

@@ -55,6 +55,7 @@ module lane_check #(
     .stall         (stall),
     .cell_valid    (cell_valid),
     .cell_ready    (cell_ready),
+    .cell_take     (cell_valid & cell_ready),
     .cell_a        (cell_a),
     .cell_b        (cell_b),
     .cell_c        (cell_c),

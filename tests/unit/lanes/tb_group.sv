@@ -156,6 +156,7 @@ module tb_group #(
     dmi_lane #(.ROW_FIRST(l * 8 / LANES), .ROWS(8 / LANES)) u_lane (
       .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .stall (stall_q),
       .cell_valid (cell_valid), .cell_ready (lane_cell_ready[l]),
+      .cell_take (cell_valid & cell_ready),
       .cell_a (cell_a), .cell_b (cell_b), .cell_c (cell_c), .cell_d (cell_d),
       .cell_row (cell_row), .cell_col (cell_col), .cell_element (cell_element), .cell_discard (cell_discard),
       .entry_valid (lane_entry_valid[l]), .entry (lane_entry[l]),
