@@ -28,6 +28,16 @@ proc extract_routed {spef} {
   read_spef $spef
 }
 
+# Parasitics of one sign-off corner: the nominal extraction with its
+# capacitance scaled by the corner's factor, resistance nominal
+proc extract_corner {corner spef} {
+  global rcx_rules cap_factor
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $rcx_rules
+  adjust_rc -res_factor 1.0 -cc_factor $cap_factor($corner) -gndc_factor $cap_factor($corner)
+  write_spef $spef
+}
+
 # Detailed routing, then antenna diodes and the router again for what the
 # routing left over
 proc detailed_route_with_antennas {stage} {

@@ -184,11 +184,13 @@ set eco_setup_passes      2
 # ============================================================================
 # Views
 # ============================================================================
-# The extraction rules hold one nominal model. The slow and fast views scale
-# it by the RC spread of the sign-off corners.
+# The extraction rules hold one nominal model. Sign-off scales its
+# capacitance, coupling and to ground, by 1.12 at the slow corner and 0.88 at
+# the fast one and keeps its resistance nominal; the corners' extraction of
+# the flow (ECO rounds, views, clock reports) scales alike.
 set libs(typ)     [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $sram_dir/lib/${map_master}_typ_1p20V_25C.lib \
                         $sram_dir/lib/${word_master}_typ_1p20V_25C.lib]
-set rc_factor(slow)       1.11
-set rc_factor(typ)        1.00
-set rc_factor(fast)       0.89
+set cap_factor(slow)      1.12
+set cap_factor(typ)       1.00
+set cap_factor(fast)      0.88

@@ -15,10 +15,7 @@ file mkdir $views
 # ============================================================================
 # Parasitics
 # ============================================================================
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $rcx_rules
-adjust_rc -res_factor $rc_factor($corner) -cc_factor $rc_factor($corner) -gndc_factor $rc_factor($corner)
-write_spef $views/dmi_$corner.spef
+extract_corner $corner $views/dmi_$corner.spef
 read_spef $views/dmi_$corner.spef
 
 # ============================================================================

@@ -183,8 +183,8 @@ if {$spef ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rcx_rules
-  if {$rc_factor($corner) != 1.0} {
-    adjust_rc -res_factor $rc_factor($corner) -cc_factor $rc_factor($corner) -gndc_factor $rc_factor($corner)
+  if {$cap_factor($corner) != 1.0} {
+    adjust_rc -res_factor 1.0 -cc_factor $cap_factor($corner) -gndc_factor $cap_factor($corner)
   }
   write_spef $extracted
   read_spef $extracted

@@ -78,7 +78,7 @@ set stack_r(Metal5)    [expr {$via_r(Via1) + $via_r(Via2) + $via_r(Via3) + $via_
 set stack_r(TopMetal1) [expr {$stack_r(Metal5) + $via_r(TopVia1)}]
 out [format "via stack per end: Metal5 %.1f ohm, TopMetal1 %.1f ohm" \
   [expr {$stack_r(Metal5) * 1e3}] [expr {$stack_r(TopMetal1) * 1e3}]]
-out [format "corner RC factors: slow %.2f, typ %.2f, fast %.2f" $rc_factor(slow) $rc_factor(typ) $rc_factor(fast)]
+out [format "corner capacitance factors (resistance nominal): slow %.2f, typ %.2f, fast %.2f" $cap_factor(slow) $cap_factor(typ) $cap_factor(fast)]
 
 # ============================================================================
 # Netlist builder
@@ -206,7 +206,7 @@ proc write_verilog_file {path} {
   close $handle
 }
 
-# SPEF of every net, R and C scaled by factor. Inner nodes are numbered.
+# SPEF of every net, C scaled by factor, R nominal. Inner nodes are numbered.
 proc write_spef_file {path factor} {
   global nets net_edges net_driver cell_of
   set handle [open $path w]
@@ -249,7 +249,7 @@ proc write_spef_file {path factor} {
           }
           dict set caps $node [expr {[dict get $caps $node] + $piece_c}]
         }
-        lappend resistors [list $previous $next [expr {$r * $factor / $pieces}]]
+        lappend resistors [list $previous $next [expr {$r / $pieces}]]
         set previous $next
       }
     }
@@ -457,7 +457,7 @@ foreach case $tree_cases {
 set scenes {slow typ fast}
 write_verilog_file $work_dir/clock_stages.v
 foreach scene $scenes {
-  write_spef_file $work_dir/clock_stages_$scene.spef $rc_factor($scene)
+  write_spef_file $work_dir/clock_stages_$scene.spef $cap_factor($scene)
 }
 
 define_corners {*}$scenes
