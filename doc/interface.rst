@@ -67,7 +67,8 @@ Name             Direction  Width  Clock                Description
 A word is transferred at a rising edge of ``clk_acq`` at which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` does not depend on ``s_axis_tvalid``. It is low
 while either reset or its copy in the other domain is asserted, and while the crossing FIFO is
-full. The FIFO can fill during a profile packet, because a profile word is written only in a cycle
+full. After ``rst_core_n`` is asserted alone it falls within three ``clk_acq`` edges, and a word
+accepted in between is lost with the words in the FIFO. The FIFO can fill during a profile packet, because a profile word is written only in a cycle
 in which the solver does not read the profile memory. It also fills while a started frame waits
 for a free configuration set (section 6). Every packet ends with a word that has ``s_axis_tlast``
 high.
@@ -128,8 +129,8 @@ at its last word. A profile is written into the profile memory as it arrives.
 2.3 Discarded packets
 ---------------------
 
-A packet is discarded up to and including its ``s_axis_tlast``, and ``status_cfg_error`` is set,
-when one of the following holds:
+A packet is discarded up to and including its ``s_axis_tlast``, and ``status_cfg_error`` is set
+when the decoder reads its ``s_axis_tlast`` word, when one of the following holds:
 
 * its type is not in the table of section 2.2,
 * its length differs from the table, because ``s_axis_tlast`` comes early or does not come on the
@@ -140,6 +141,7 @@ when one of the following holds:
 A discarded geometry, velocity, threshold or control packet changes nothing. A profile with a bad
 segment shift writes no word and leaves the set's profile and its valid bit as they were. A
 profile of the wrong length has been written as far as it went, and its valid bit stays clear.
+A profile packet with no payload word changes nothing.
 Payload words beyond the 128th are never written.
 
 ===========================
@@ -295,11 +297,13 @@ table with their outcome.
 | configuration set     | start, a frame of the    |                                                   |
 |                       | other parity in flight   |                                                   |
 +-----------------------+--------------------------+---------------------------------------------------+
-| Input stream          | packet for a third frame | The packet is held. The decoder reads no word     |
-|                       |                          | while a started frame waits for a free set, so    |
+| Input stream          | packet for a third frame | The packet is held. While a started frame waits   |
+|                       |                          | for a free set the decoder holds the word after   |
+|                       |                          | the start word and reads no other, so             |
 |                       |                          | ``s_axis_tready`` falls once the crossing FIFO    |
-|                       |                          | fills, and rises again when the oldest frame      |
-|                       |                          | retires. No word is lost.                         |
+|                       |                          | fills, nine words after the start word. It rises  |
+|                       |                          | again when the oldest frame retires. No word is   |
+|                       |                          | lost.                                             |
 +-----------------------+--------------------------+---------------------------------------------------+
 
 =====================

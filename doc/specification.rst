@@ -345,6 +345,9 @@ minimum, and ``clamp_x(sat16(xtA - div(gx*(ztA - z_ref), gz)))`` otherwise. This
 corner's ray back along its gradient to the reference height. All 64 pixels of the cell are solved
 as rays from this seed, each with its own pixel as target.
 
+Where the travel time has several local minima along the profile, a ray ends at the one that its
+seed leads to, which need not be the least travel time.
+
 4.7 Solver pipeline
 -------------------
 
@@ -451,7 +454,8 @@ no effect.
 After an accepted start the decoder waits until no frame of parity 1 - L is in flight. It then
 copies the geometry, velocities, thresholds, stress bit and profile header of set L into set
 1 - L, with the geometry, velocity and threshold valid bits copied and the profile valid bit
-cleared, and sets L = 1 - L. It reads no input word while it waits. Settings therefore persist
+cleared, and sets L = 1 - L. While it waits it holds the word after the start word and reads no
+other. Settings therefore persist
 until they are changed, and every frame needs its own profile.
 
 Frames run in launch order and at most two are in flight. The newer frame may start its coarse
@@ -609,7 +613,8 @@ The ``clk_acq`` copy carries "core running" and resets to 0, so it leaves an acq
 asserted and is released only once it has sampled ``rst_core_n`` high. This holds
 ``s_axis_tready`` low in either order of release.
 ``s_axis_tready`` is low while either reset or either copy is asserted, and ``m_axis_tvalid`` is
-low while the core is in reset. The effect of each reset is given in the following table.
+low while the core is in reset. After ``rst_core_n`` is asserted alone, ``s_axis_tready`` falls
+within three ``clk_acq`` edges, and a word accepted in between is lost with the words in the FIFO. The effect of each reset is given in the following table.
 
 =====================  ==============================================  ==================================================
 Reset                  clk_acq side                                    clk_core side
