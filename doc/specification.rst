@@ -528,9 +528,11 @@ columns C from 0 to 14. It reads the four corners of a cell, keeps the column th
 of the row uses again, and repeats the flag test. Flagged cells are skipped and give no lane
 entries. With ``LANES`` = 2, lane l computes rows q = 4l to 4l + 3 of the cell in row-major order,
 and with ``LANES`` = 1 the lane computes rows 0 to 7. Each lane gives one pixel a cycle. A lane
-registers the operand of its first transform stage, so it starts a cell only if the fetch unit
-offered the cell in the cycle before the start. The fetch unit prepares the next cell while the
-lane works through the current one, so this costs no throughput.
+registers the operand of its first transform stage, so every lane decides to start a cell at
+column 0 of its eight-cycle pixel count, from the offer that stood at column 7. The lanes take the
+cell together at column 4 on the fetch unit's handshake, and a start whose offer is withdrawn
+before then (the fetch unit's restart at a swap) ends without a take. The fetch unit prepares the
+next cell while the lane works through the current one, so this costs no throughput.
 
 8.5 Lane stall
 --------------
@@ -614,7 +616,8 @@ asserted and is released only once it has sampled ``rst_core_n`` high. This hold
 ``s_axis_tready`` low in either order of release.
 ``s_axis_tready`` is low while either reset or either copy is asserted, and ``m_axis_tvalid`` is
 low while the core is in reset. After ``rst_core_n`` is asserted alone, ``s_axis_tready`` falls
-within three ``clk_acq`` edges, and a word accepted in between is lost with the words in the FIFO. The effect of each reset is given in the following table.
+within three ``clk_acq`` edges, and a word accepted in between is lost with the words in the FIFO.
+The effect of each reset is given in the following table.
 
 =====================  ==============================================  ==================================================
 Reset                  clk_acq side                                    clk_core side
@@ -626,14 +629,15 @@ Reset                  clk_acq side                                    clk_core 
                        drops words up to and including the next        are not cleared and are never used unwritten.
                        ``s_axis_tlast``, so decoding restarts at a
                        packet boundary.
-``rst_acq_n`` alone    Every clk_acq register is reset. The write      The copy clears the FIFO read pointer and the
-                       pointer is 0, ``s_axis_tready`` is low, and     decoder's packet state synchronously, and the read
-                       the packet-position and discard flags are       side sees the FIFO as empty while the copy is
-                       cleared.                                        asserted. The packet being received is lost.
-                                                                       Configuration sets, L, a waiting copy of a set,
-                                                                       running frames and the output stream are kept.
-Both together          Every clk_acq register is reset. No word is     As for ``rst_core_n`` alone.
-                       dropped after the release.
+``rst_acq_n`` alone    Every clk_acq register but the FIFO words is    The copy clears the FIFO read pointer and the
+                       reset. The write pointer is 0,                  decoder's packet state synchronously, and the read
+                       ``s_axis_tready`` is low, and the               side sees the FIFO as empty while the copy is
+                       packet-position and discard flags are           asserted. The packet being received is lost.
+                       cleared. A word keeps its value until it is     Configuration sets, L, a waiting copy of a set,
+                       written again, so a read that the copy has      running frames and the output stream are kept.
+                       not yet stopped still sees the stored word.
+Both together          Every clk_acq register but the FIFO words is    As for ``rst_core_n`` alone.
+                       reset. No word is dropped after the release.
 =====================  ==============================================  ==================================================
 
 The discard flag is cleared only by ``rst_acq_n`` and by the ``s_axis_tlast`` word that ends the
@@ -963,4 +967,17 @@ fa2d5c7   lane: every sum of the difference stack, the row load, the first stage
           mapper's area recovery stretched each sum inside the lane to the lane's slowest
           path; from the placement of run r19 (``delta_0`` to ``value``, -0.408 ns, a chain
           of 35 cells). Synthesis grows from 95,544 to 96,317 cells.
+c540eff   lane: every lane shape decides to load at column 0 from the offer of column 7, a
+          load ends untaken when the offer is withdrawn, and the cell registers are written on
+          the fetch unit's handshake (``cell_take``); from two defects at the port. With
+          ``LANES`` = 2 a cell first offered at column 0 was taken by lane 0 alone, so the
+          lanes fell out of step (wrong delays, cells sent twice, a stress frame that never
+          ended). At a stress swap a lane took the replayed cell whose offer the fetch unit
+          had withdrawn, so 64 entries of the previous bank left the port.
+c540eff   sequencer: ``active_stress`` is registered from the group's set at the swap. A
+          normal frame's set, overwritten on its retirement by the copy of a following
+          stress frame's set, turned its last group into a replaying stress group.
+c540eff   crossing FIFO: the words take no reset. An acquisition reset cleared words that the
+          core side still read for two or three ``clk_core`` edges, so a set could load a
+          cleared word with no ``status_cfg_error``.
 ========  ==================================================================================
