@@ -210,6 +210,7 @@ bench:
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	python3 model/run_tests.py
+	tests/run_bench.sh
 	$(MAKE) -C tests/unit/solver
 	$(MAKE) -C tests/unit/lanes
 	$(MAKE) place

@@ -35,6 +35,7 @@ module dmi_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_PERCENT = 3;
 
   localparam int NO_PROGRESS_CYCLES = 100000;
 
@@ -311,6 +312,7 @@ module dmi_tb;
   // ==========================================================================
   int ready_mode = READY_HIGH;
   int ready_run = 0;
+  int ready_percent = 90;
 
   always @(posedge clk_core) begin
     if (ready_mode == READY_HIGH) begin
@@ -318,6 +320,9 @@ module dmi_tb;
     end
     else if (ready_mode == READY_LOW) begin
       m_axis_tready <= 1'b0;
+    end
+    else if (ready_mode == READY_PERCENT) begin
+      m_axis_tready <= (next_random() % 100) < ready_percent;
     end
     else if (ready_run > 0) begin
       ready_run--;
@@ -705,6 +710,74 @@ module dmi_tb;
       core_edges_released++;
       if (status_cfg_error && error_edge == 0) begin
         error_edge = core_edges_released - 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Crossing FIFO words
+  // ==========================================================================
+  // Copies of internal signals, written by tb/dmi_probes.sv where the bench is built with it.
+  // A run that needs them fails without them.
+  bit          probes_attached = 1'b0;
+  logic        probe_store = 1'b0;
+  logic [2:0]  probe_write_addr = '0;
+  logic        probe_pop = 1'b0;
+  logic [2:0]  probe_read_addr = '0;
+  logic [32:0] probe_read_word = '0;
+  logic        probe_cell_valid = 1'b0;
+  logic        probe_cell_discard = 1'b0;
+  logic [3:0]  probe_cell_group = '0;
+
+  // Every word that the decoder pops must be the word written into that entry. An acquisition
+  // reset reaches the read side two or three clk_core edges late, so the decoder may still pop
+  // words written before it in that time.
+  bit          fifo_check = 1'b0;
+  int          fifo_pops = 0;
+  int          fifo_pops_in_reset = 0;
+  logic [32:0] fifo_written [8];
+
+  always @(posedge clk_acq) begin
+    if (fifo_check && probe_store) begin
+      fifo_written[probe_write_addr] = {s_axis_tlast, s_axis_tdata};
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (fifo_check && rst_core_n && probe_pop) begin
+      fifo_pops++;
+      if (!rst_acq_n) begin
+        fifo_pops_in_reset++;
+      end
+      if (probe_read_word !== fifo_written[probe_read_addr]) begin
+        fail($sformatf("decoder popped FIFO entry %0d as %09x, written as %09x%s",
+                        probe_read_addr, probe_read_word,
+                        fifo_written[probe_read_addr], rst_acq_n ? "" : " (rst_acq_n asserted)"));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Replayed groups
+  // ==========================================================================
+  // Lanes replay a group with cell_discard only in stress frames. The replayed group has sent
+  // its entries or is sending the last of them, so it is the monitor's group or the one before.
+  bit replay_check = 1'b0;
+  int replay_reported = -1;
+
+  always @(posedge clk_core) begin
+    int group;
+    int slot;
+    if (replay_check && rst_core_n && probe_cell_valid && probe_cell_discard) begin
+      group = int'(probe_cell_group);
+      slot = monitor_slot;
+      if (group != monitor_group && monitor_group == 0) begin
+        slot = monitor_slot - 1;
+      end
+      if (slot >= 0 && slot < slot_count && expect_memory[slot_offset[slot] + 1] == 0
+          && replay_reported != slot * 16 + group) begin
+        replay_reported = slot * 16 + group;
+        fail($sformatf("lanes replay group %0d of frame %0d, which is not a stress frame", group, slot));
       end
     end
   end
@@ -1109,6 +1182,63 @@ module dmi_tb;
     core_release_check = 1'b0;
   endtask
 
+  task automatic need_probes();
+    if (!probes_attached) begin
+      fail("this run needs the internal probes of tb/dmi_probes.sv");
+    end
+  endtask
+
+  // ==========================================================================
+  // Acquisition reset in a FIFO read
+  // ==========================================================================
+  localparam int  FIFO_STEPS   = 24;
+  localparam int  FIFO_PACKETS = 8;
+  localparam real FIFO_SPAN    = 36.0;
+
+  // Velocity packets at the full input rate, with rst_acq_n asserted at a swept time after the
+  // last word of one of them is accepted, so that the decoder pops that word in the cycles
+  // before the reset reaches the core side.
+  task automatic run_fifo_test();
+    logic [32:0] words [$];
+    real         offset;
+    int          first;
+    int          cut;
+    gap_percent = 0;
+    ready_mode = READY_HIGH;
+    fifo_check = 1'b1;
+    need_probes();
+    play();
+    wait_transmit_idle();
+    wait_core_cycles(200);
+    fill_section(1, packet_words);
+
+    for (int step = 0; step < FIFO_STEPS; step++) begin
+      words.delete();
+      for (int packet = 0; packet < FIFO_PACKETS; packet++) begin
+        foreach (packet_words[i]) begin
+          words.push_back(packet_words[i]);
+        end
+      end
+      push_words(words, first);
+      cut = packet_words.size() * int'(random_range(1, FIFO_PACKETS - 2)) - 1;
+      offset = FIFO_SPAN * real'(step) / real'(FIFO_STEPS) + random_real(FIFO_SPAN / real'(FIFO_STEPS)) + 0.0137;
+      while (transmit_accepted <= first + cut) begin
+        @(posedge clk_acq);
+      end
+      #(offset);
+      $display("fifo %2d: rst_acq_n at %0.3f ns, %0.3f ns after word %0d", step, $realtime, offset, cut);
+      pulse_reset(RESET_ACQ);
+      wait_core_cycles(40);
+      check_status(1'b0, 1'b0, $sformatf("fifo %0d after the reset", step));
+    end
+    $display("fifo: %0d words popped, %0d of them with rst_acq_n asserted", fifo_pops, fifo_pops_in_reset);
+    if (fifo_pops_in_reset == 0) begin
+      fail("fifo: no word was popped while rst_acq_n was asserted");
+    end
+
+    play_section(2);
+  endtask
+
   // ==========================================================================
   // Final checks
   // ==========================================================================
@@ -1225,6 +1355,18 @@ module dmi_tb;
       "throughput": begin
         play();
       end
+      "normal_stress": begin
+        replay_check = 1'b1;
+        need_probes();
+        play();
+      end
+      "stress_swap": begin
+        ready_mode = READY_PERCENT;
+        replay_check = 1'b1;
+        need_probes();
+        play();
+      end
+      "reset_fifo": run_fifo_test();
       "virus": begin
         play();
         while (first_beat_cycle < 0) begin
@@ -1247,7 +1389,7 @@ module dmi_tb;
     if (test == "reset_core") begin
       check_core_release();
     end
-    if (test == "virus") begin
+    if (test == "virus" || test == "stress_swap" || test == "normal_stress") begin
       wait_core_cycles(REPLAY_CYCLES);
     end
     if (test == "throughput") begin

@@ -529,6 +529,70 @@ def build_reset(name):
     return case
 
 
+def build_stress_swap():
+    """Stress frame whose swaps wait for the solver while the lanes replay the group."""
+    case = Case("stress_swap", plan=[3])
+    # Two passes a ray keep the solver on the queued cells about 17,000 cycles after the lane
+    # has finished each group, so the lane replays the group at every swap. With the full cap
+    # a swap waits more than 100,000 cycles, which the bench's watchdog takes for a hang.
+    config = probe_config(threshold=65535, cap=2, tolerance=8)
+    heights = heights_of(config, gentle)
+    case.packet(sacrificial(), "stress frame, realistic probe, queued cells outlast the lane")
+    frame(case, config, heights, stress=1)
+    case.check_error()
+    # a replayed cell that leaked at a swap would carry the first cell's pixels
+    case.full = [(0, 4), (0, 8)]
+    case.end()
+    return case
+
+
+def build_normal_stress():
+    """Normal frame followed at once by a stress frame, whose set is copied over the first."""
+    case = Case("normal_stress", plan=[0, 1])
+
+    # About a third of the cells of frame A are flagged, with one pass a ray. The solver is then
+    # still on the queued cells of the last group when the lane has finished it, so the coarse
+    # solve of frame B ends about 10,000 cycles after frame A retires and the swap waits.
+    config = probe_config(threshold=0, cap=1, element_pitch=0.05)
+    heights_a = heights_of(config, gentle)
+    heights_b = heights_of(config, wide_arc)
+    config.flag_threshold = threshold_for(config, heights_a, [0, 8, 15], 300)
+    case.notes.append("frame A threshold %d" % config.flag_threshold)
+
+    case.packet(sacrificial(), "frame A: normal, every setting")
+    frame(case, config, heights_a)
+    case.packet(model.thresholds_packet(65535, config.tolerance, 15, config.seed_min),
+                "frame B: stress, cap 15, launched while frame A runs")
+    case.packet(model.profile_packet(config.segment_shift, config.x_start, heights=heights_b))
+    case.packet(model.control_packet(1, 1))
+    case.check_error()
+    case.full = [(1, 0)]
+    case.end()
+    return case
+
+
+def build_reset_fifo():
+    """Acquisition resets while the decoder reads velocity packets sent at the full rate."""
+    case = Case("reset_fifo", plan=[1])
+    config = probe_config(threshold=0)
+    heights = heights_of(config, gentle)
+    config.flag_threshold = threshold_for(config, heights, [0], 18)
+    geometry, velocities, thresholds, profile, start = model.frame_packets(config, heights=heights)
+
+    case.packet(sacrificial(), "settings before the resets")
+    for packet in (geometry, velocities, thresholds, profile):
+        case.packet(packet)
+    case.check_error()
+    case.mark("section 1: velocity packet that the bench repeats around each reset")
+    case.raw(model.velocities_packet(0x5A5A, 0xA5A5))
+    case.mark("section 2: velocities again, then frame A")
+    case.packet(velocities)
+    case.packet(start)
+    case.check_error()
+    case.end()
+    return case
+
+
 def build_throughput():
     case = Case("throughput", plan=[6])
     config = probe_config(x0=28.0, z0=18.0, angle=200.0, origin_x=-24.0, origin_z=-31.0,
@@ -581,6 +645,9 @@ BUILDERS = {
     "scan": build_scan,
     "throughput": build_throughput,
     "virus": build_virus,
+    "stress_swap": build_stress_swap,
+    "normal_stress": build_normal_stress,
+    "reset_fifo": build_reset_fifo,
 }
 
 

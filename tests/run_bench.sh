@@ -6,6 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BENCH_BUILD:-build/bench}
+RTL_DIR=${BENCH_RTL:-rtl}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PERIOD_NS=7.142
 RUNS=(
@@ -21,6 +22,9 @@ RUNS=(
   "+test=scan +scan_mode"
   "+test=throughput"
   "+test=virus +seed=7"
+  "+test=reset_fifo +seed=9"
+  "+test=stress_swap +seed=8"
+  "+test=normal_stress"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
@@ -31,7 +35,7 @@ fi
 # ----------------------------------------------------------------------------
 mkdir -p $BUILD/logs
 rm -f $BUILD/logs/run.*
-RTL=(rtl/dmi_pkg.sv $(ls rtl/*.sv | grep -v 'rtl/dmi_pkg.sv'))
+RTL=($RTL_DIR/dmi_pkg.sv $(ls $RTL_DIR/*.sv | grep -v "$RTL_DIR/dmi_pkg.sv"))
 MODELS=(tb/cells/sg13g2_slgcp_1.v
         $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v
         $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v
@@ -40,7 +44,7 @@ MODELS=(tb/cells/sg13g2_slgcp_1.v
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -DFUNCTIONAL \
   --top-module dmi_tb -Mdir $BUILD/obj -o dmi_tb \
-  "${RTL[@]}" "${MODELS[@]}" tb/dmi_tb.sv > $BUILD/logs/build.log 2>&1
+  "${RTL[@]}" "${MODELS[@]}" tb/dmi_tb.sv tb/dmi_probes.sv > $BUILD/logs/build.log 2>&1
 if [ ! -x $BUILD/obj/dmi_tb ] || grep -q '^%Error' $BUILD/logs/build.log; then
   grep '^%Error' $BUILD/logs/build.log | head -20
   echo "build failed, see $BUILD/logs/build.log"

@@ -6,12 +6,14 @@ BUILD ?= $(ROOT)/build/unit/lanes
 RTL_DIR ?= $(ROOT)/rtl
 SEED  ?= 1
 CELLS ?= 300
+# +define+LANE_WITHOUT_TAKE builds the benches for a lane without the cell_take input
+DEFINES ?=
 
 RTL   := $(addprefix $(RTL_DIR)/,dmi_pkg.sv dmi_adder.sv dmi_copy.sv dmi_clock_gate.sv dmi_flag.sv dmi_lane.sv dmi_fetch.sv dmi_out.sv)
 CASES := $(BUILD)/cases
 # The benches run for well under a second, so the C++ is built unoptimised
 VFLAGS = --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -I$(CASES) \
-         +define+CASE_DIR=\"$(CASES)\" +define+SEED=$(SEED)
+         +define+CASE_DIR=\"$(CASES)\" +define+SEED=$(SEED) $(DEFINES)
 BENCH := sg13g2_slgcp_1.sv lane_check.sv tb_lanes.sv tb_group.sv tb_units.sv
 MODEL := $(ROOT)/model/dmi_model/interp.py $(ROOT)/model/dmi_model/flag.py
 

@@ -55,7 +55,9 @@ module lane_check #(
     .stall         (stall),
     .cell_valid    (cell_valid),
     .cell_ready    (cell_ready),
+`ifndef LANE_WITHOUT_TAKE
     .cell_take     (cell_valid & cell_ready),
+`endif
     .cell_a        (cell_a),
     .cell_b        (cell_b),
     .cell_c        (cell_c),

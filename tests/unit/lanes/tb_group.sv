@@ -4,6 +4,8 @@
 module tb_group #(
   parameter int    LANES  = 1,
   parameter bit    STRESS = 1'b0,
+  parameter string MAP    = "group",
+  parameter int    SWAPS  = 0,
   parameter string NAME   = "group"
 ) (
   output int   result_passed,
@@ -19,17 +21,25 @@ module tb_group #(
   localparam int    SEED     = `SEED;
   localparam int    TIMEOUT  = 500000;
 
+  // The run map flags runs of neighbouring cells, the group map spreads its flags
+  localparam int    RECOMPUTED = (MAP == "runs") ? RUNS_RECOMPUTED_COUNT : RECOMPUTED_COUNT;
+  localparam int    THRESHOLD  = (MAP == "runs") ? RUNS_THRESHOLD : GROUP_THRESHOLD;
+
   // Throughput run: output always ready, so the lanes stall only for the
   // recomputed beats that take the output while two lanes fill it. A stress
   // group interpolates all 900 cells, a normal group skips the flagged ones.
-  localparam int    FLAGGED_CELLS    = STRESS ? 0 : RECOMPUTED_COUNT / 64;
+  localparam int    FLAGGED_CELLS    = STRESS ? 0 : RECOMPUTED / 64;
   localparam int    LANE_CYCLES      = (900 - FLAGGED_CELLS) * 64 / LANES;
-  localparam int    THROUGHPUT_LIMIT = LANE_CYCLES + 800;
+  // Each recomputed beat that the run map has beyond the group map stalls the lanes a cycle.
+  localparam int    THROUGHPUT_LIMIT = LANE_CYCLES + 800 + (STRESS ? 0 : (RECOMPUTED - RECOMPUTED_COUNT) / 2);
 
   bit throughput;
+  int swap_limit;
 
+  // Each pass takes four times as long in the stall run, so only the throughput run swaps
   initial begin
     throughput = $test$plusargs("throughput");
+    swap_limit = throughput ? SWAPS : 0;
   end
 
   logic clk = 1'b0;
@@ -40,14 +50,14 @@ module tb_group #(
   logic [47:0] map_memory [1024];
   logic [17:0] expected   [4 * 14400];
   logic [17:0] interpolated [4 * 14400];
-  logic [37:0] recomputed [RECOMPUTED_COUNT];
+  logic [37:0] recomputed [RECOMPUTED];
   logic        seen       [4 * 14400];
 
   initial begin
-    $readmemh({CASE_DIR, "/group_map.hex"}, map_memory);
-    $readmemh({CASE_DIR, "/group_expected.hex"}, expected);
-    $readmemh({CASE_DIR, "/group_interpolated.hex"}, interpolated);
-    $readmemh({CASE_DIR, "/group_recomputed.hex"}, recomputed);
+    $readmemh({CASE_DIR, "/", MAP, "_map.hex"}, map_memory);
+    $readmemh({CASE_DIR, "/", MAP, "_expected.hex"}, expected);
+    $readmemh({CASE_DIR, "/", MAP, "_interpolated.hex"}, interpolated);
+    $readmemh({CASE_DIR, "/", MAP, "_recomputed.hex"}, recomputed);
     for (int i = 0; i < 4 * 14400; i++) begin
       seen[i] = 1'b0;
     end
@@ -80,7 +90,7 @@ module tb_group #(
 
   always_comb begin
     cfg                = '0;
-    cfg.flag_threshold = 16'(GROUP_THRESHOLD);
+    cfg.flag_threshold = 16'(THRESHOLD);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,6 +102,32 @@ module tb_group #(
   end
 
   assign fetch_start = (cycles == 20);
+
+  // ==========================================================================
+  // Swaps while a stress group is replayed
+  // ==========================================================================
+  // Swap k comes k + 1 cycles ahead of the take that the lanes expect next, so that the
+  // swaps meet each cycle in which the lanes may be deciding to load the offered cell.
+  localparam int TAKE_PERIOD = 64 / LANES;
+
+  logic swap;
+  logic take;
+  int   swaps_done;
+  int   since_take;
+
+  assign take = cell_valid & cell_ready & ~stall_q;
+  assign swap = (swaps_done < swap_limit) && group_sent && (discarded >= 128) && cell_valid && cell_discard
+                && !stall_q && (since_take == TAKE_PERIOD - 2 - swaps_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_take <= 0;
+    end else if (take) begin
+      since_take <= 0;
+    end else if (!stall_q) begin
+      since_take <= since_take + 1;
+    end
+  end
 
   // ==========================================================================
   // Map macros with capture registers
@@ -140,7 +176,7 @@ module tb_group #(
   logic [LANES-1:0]       lane_entry_discard;
 
   dmi_fetch u_fetch (
-    .clk (clk), .rst_n (rst_n), .fetch_start (fetch_start), .swap (1'b0),
+    .clk (clk), .rst_n (rst_n), .fetch_start (fetch_start), .swap (swap),
     .active_group (4'(GROUP_INDEX)), .active_parity (1'b0), .active_stress (STRESS),
     .cfg0 (cfg), .cfg1 (cfg), .stall_fetch (stall_q), .swap_waiting (STRESS && fetch_done), .fetch_done (fetch_done),
     .map_read (map_read), .map_read_all (map_read_all), .map_element (map_element), .map_addr (map_addr),
@@ -156,7 +192,9 @@ module tb_group #(
     dmi_lane #(.ROW_FIRST(l * 8 / LANES), .ROWS(8 / LANES)) u_lane (
       .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .stall (stall_q),
       .cell_valid (cell_valid), .cell_ready (lane_cell_ready[l]),
+`ifndef LANE_WITHOUT_TAKE
       .cell_take (cell_valid & cell_ready),
+`endif
       .cell_a (cell_a), .cell_b (cell_b), .cell_c (cell_c), .cell_d (cell_d),
       .cell_row (cell_row), .cell_col (cell_col), .cell_element (cell_element), .cell_discard (cell_discard),
       .entry_valid (lane_entry_valid[l]), .entry (lane_entry[l]),
@@ -177,7 +215,7 @@ module tb_group #(
   logic [5:0]  m_axis_tuser;
 
   // Recomputed entries of a stress frame are dropped before the merge
-  assign solver_valid = !STRESS && (solver_index < RECOMPUTED_COUNT) && cycles[0] && cycles > 40;
+  assign solver_valid = !STRESS && (solver_index < RECOMPUTED) && cycles[0] && cycles > 40;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,13 +226,13 @@ module tb_group #(
   end
 
   dmi_out #(.LANES(LANES)) u_out (
-    .clk (clk), .rst_n (rst_n), .swap (1'b0),
+    .clk (clk), .rst_n (rst_n), .swap (swap),
     .lane_entry_valid (lane_entry_valid), .lane_entry (lane_entry),
     .lane_entry_element (lane_entry_element), .lane_entry_discard (lane_entry_discard),
     .stall_lane ({LANES{stall_q}}), .skid_almost_full (skid_almost_full),
     .solver_entry_valid (solver_valid),
-    .solver_entry_element (recomputed[(solver_index < RECOMPUTED_COUNT) ? solver_index : 0][37:32]),
-    .solver_entry (recomputed[(solver_index < RECOMPUTED_COUNT) ? solver_index : 0][31:0]),
+    .solver_entry_element (recomputed[(solver_index < RECOMPUTED) ? solver_index : 0][37:32]),
+    .solver_entry (recomputed[(solver_index < RECOMPUTED) ? solver_index : 0][31:0]),
     .merge_ready (merge_ready), .merge_almost_full (merge_almost_full), .group_sent (group_sent),
     .m_axis_tdata (m_axis_tdata), .m_axis_tvalid (m_axis_tvalid), .m_axis_tready (m_axis_tready),
     .m_axis_tlast (m_axis_tlast), .m_axis_tuser (m_axis_tuser)
@@ -287,8 +325,26 @@ module tb_group #(
       end
     end
 
+    // Every pass before a swap must be complete, and the next one starts afresh
+    if (swap) begin
+      for (int e = 0; e < 4; e++) begin
+        if (element_entries[e] != 14400 || last_beats[e] != 1) begin
+          failed++;
+          $display("%s: element %0d has %0d entries and %0d last beats at swap %0d", NAME, e,
+                   element_entries[e], last_beats[e], swaps_done);
+        end
+        element_entries[e] = 0;
+        last_beats[e]      = 0;
+      end
+      for (int i = 0; i < 4 * 14400; i++) begin
+        seen[i] = 1'b0;
+      end
+      discarded = 0;
+      swaps_done <= swaps_done + 1;
+    end
+
     // A stress group runs on until two replayed cells have left the lanes
-    if (group_sent && (!STRESS || discarded >= 128)) begin
+    if (group_sent && (!STRESS || discarded >= 128) && swaps_done == swap_limit) begin
       wrap_up++;
     end
 
@@ -311,12 +367,16 @@ module tb_group #(
         failed++;
         $display("%s: %0d entries marked for discard outside stress", NAME, discarded);
       end
+      if (swaps_done != swap_limit) begin
+        failed++;
+        $display("%s: %0d of %0d swaps at the time limit", NAME, swaps_done, swap_limit);
+      end
       if (throughput && group_cycles > THROUGHPUT_LIMIT) begin
         failed++;
         $display("%s: %0d cycles for the group, limit %0d", NAME, group_cycles, THROUGHPUT_LIMIT);
       end
       $display("%s %s run: lanes %0d, entries %0d, recomputed %0d, replayed %0d, cycles %0d", NAME,
-               throughput ? "throughput" : "stall", LANES, passed, STRESS ? 0 : RECOMPUTED_COUNT, discarded, group_cycles);
+               throughput ? "throughput" : "stall", LANES, passed, STRESS ? 0 : RECOMPUTED, discarded, group_cycles);
       result_passed = passed;
       result_failed = failed;
       result_done   = 1'b1;
@@ -327,13 +387,14 @@ module tb_group #(
   int group_cycles = 0;
 
   always @(posedge clk) begin
-    if (!group_sent) begin
+    if (!group_sent && swaps_done == 0) begin
       group_cycles <= cycles - 19;
     end
   end
 
   initial begin
     cycles      = 0;
+    swaps_done  = 0;
     result_done = 1'b0;
   end
 
