@@ -8,9 +8,9 @@ following table.
 | File | View | Corner |
 |---|---|---|
 | `dmi.lef` | LEF abstract (`write_abstract_lef`), copied unchanged | typical session |
-| `dmi_slow.lib` | Liberty timing model (`write_timing_model`) | slow, 1.08 V, 125 C, RC x 1.11 |
-| `dmi_typ.lib` | Liberty timing model | typical, 1.20 V, 25 C, RC x 1.00 |
-| `dmi_fast.lib` | Liberty timing model | fast, 1.32 V, -40 C (SRAM -55 C), RC x 0.89 |
+| `dmi_slow.lib` | Liberty timing model (`write_timing_model`) | slow, 1.08 V, 125 C, C x 1.12, R nominal |
+| `dmi_typ.lib` | Liberty timing model | typical, 1.20 V, 25 C, nominal RC |
+| `dmi_fast.lib` | Liberty timing model | fast, 1.32 V, -40 C (SRAM -55 C), C x 0.88, R nominal |
 
 Each Liberty file opens with a comment that names its generator. The LEF carries no such comment,
 because sign-off compares LEF text with its comments. Sign-off's rebuilt group holds every file
