@@ -803,20 +803,21 @@ and macros by query.
 
 The stage delays of the kit's buffers on the routing layers are given by scripts/clock_stages.tcl
 (``sta -no_splash -exit scripts/clock_stages.tcl``), which times small generated netlists with
-RC ladders of the platform's layer values at each corner. The span with the least delay per mm
+RC ladders of the platform's layer values at each corner, the capacitance scaled as sign-off
+scales it (1.12 slow, 0.88 fast). The span with the least delay per mm
 whose slew stays under 150 ps at the slow corner is given in the following table.
 
 =============  ==========  ==============  ==============  ==============
 Cell           Layer       Slow            Typical         Fast
                            um / ps/mm      um / ps/mm      um / ps/mm
 =============  ==========  ==============  ==============  ==============
-buf_8          Metal5      1,153 / 216     1,476 / 137     1,774 / 94
-buf_16         Metal5      1,314 / 183     1,546 / 127     1,784 / 91
-buf_16         TopMetal1   2,554 / 100     3,000+ / 57     3,000+ / 34
-inv_16         Metal5      1,017 / 139     1,200 / 102     1,396 / 76
+buf_8          Metal5      1,184 / 212     1,476 / 137     1,689 / 98
+buf_16         Metal5      1,373 / 176     1,546 / 127     1,686 / 96
+buf_16         TopMetal1   2,540 / 102     3,000+ / 57     3,000+ / 34
+inv_16         Metal5      1,069 / 133     1,200 / 102     1,308 / 81
 =============  ==========  ==============  ==============  ==============
 
-A sg13g2_buf_16 stage of 400 um takes 129 ps at the slow corner (323 ps/mm), so a trunk of
+A sg13g2_buf_16 stage of 400 um takes 128 ps at the slow corner (321 ps/mm), so a trunk of
 400 um spans spends more than half of its delay in the buffers' own delay. A fanout-8 leaf level
 adds under 1 ps between the nearest and the farthest flop of a 60 um cluster. Unequal clusters
 matter more: a sg13g2_buf_4 leaf over 100 um is 31 ps later than one over 30 um. The clock gate
@@ -825,8 +826,8 @@ sg13g2_slgcp_1 drives like a size-1 cell, so each gate drives one buffer.
 The least insertion of an ideal tree follows from these stages. From the pin to the east
 region's middle the trunk rises 436.6 um and runs 2,109.8 um east. A region of about 1,400 flops
 needs four driver levels below its tap at fanout 8 (8^3 = 512 is less than 1,400). With the rise
-on TopMetal1, three Metal5 stages and the four levels, the farthest flop is reached at 1.48 ns
-slow, 0.97 ns typical and 0.67 ns fast. The flow routes clock nets on Metal2 to Metal5 only,
+on TopMetal1, three Metal5 stages and the four levels, the farthest flop is reached at 1.46 ns
+slow, 0.97 ns typical and 0.69 ns fast. The flow routes clock nets on Metal2 to Metal5 only,
 because TopMetal1 carries the power straps, and a gated clock adds its gate and the buffer
 after it (about 0.4 ns at the slow corner), so about 1.9 ns at the slow corner is the figure to
 build to for the gated leaves, against 2.55 to 3.18 ns in release 1.0.
