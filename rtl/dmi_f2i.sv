@@ -14,12 +14,12 @@ module dmi_f2i
   output logic signed [OUT_W-1:0]  y,
   output logic [18:0]              magnitude,
   output logic [18:0]              magnitude_less,
+  output logic [18:0]              scaled,
   output logic                     overflow
 );
 
   // Every limit is below 2^18, so a shift above 3 always saturates
   logic signed [FLOAT_EXP_W:0] shift;
-  logic        [18:0]          scaled;
   logic        [18:0]          rounded;
   logic                        saturate;
 
@@ -42,6 +42,9 @@ module dmi_f2i
   // Magnitude outputs for a caller that clamps and signs the result itself.
   // magnitude_less is the magnitude less one, formed beside the rounding
   // increment, so that a negative result needs no negation after the clamp.
+  // scaled is twice the magnitude before rounding: for any integer n,
+  // magnitude > n exactly when scaled > 2n, so a caller compares without
+  // waiting for the increment.
   if (MAGNITUDE) begin : g_magnitude
     assign y              = '0;
     assign magnitude      = rounded;

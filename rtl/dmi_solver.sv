@@ -310,6 +310,9 @@ module dmi_solver
   float_t             pr_q;
   float_t             ds_q;
   logic signed [17:0] step_q;
+  logic               step_positive_q;
+  logic               step_negative_q;
+  logic               step_small_q;
   logic [8:0]         in_offset_q;
   logic [17:0]        delay_q;
 
@@ -637,8 +640,11 @@ module dmi_solver
   logic signed [17:0] step_limit;
   logic [18:0]        step_magnitude;
   logic [18:0]        step_magnitude_less;
+  logic [18:0]        step_scaled;
   logic               step_overflow;
   logic               step_exceeds;
+  logic               step_nonzero;
+  logic               step_small;
   logic [16:0]        in_offset;
 
   assign cfg_s26    = select_cfg(ring[12].parity, cfg0, cfg1);
@@ -655,13 +661,25 @@ module dmi_solver
     .y              (),
     .magnitude      (step_magnitude),
     .magnitude_less (step_magnitude_less),
+    .scaled         (step_scaled),
     .overflow       (step_overflow)
   );
 
   // The limit is at most 65535, so clamping the magnitude to it also covers
   // the integer saturation. A negative step is the complement of the
-  // magnitude less one, which keeps the negation off this path.
-  assign step_exceeds = step_overflow || (step_magnitude > 19'(limit_q[10]));
+  // magnitude less one, which keeps the negation off this path. The clamp
+  // compares the unrounded value: magnitude > limit exactly when
+  // scaled > 2 x limit, so the rounding increment runs beside the compare.
+  assign step_exceeds = step_overflow || (step_scaled > {2'b00, limit_q[10], 1'b0});
+
+  // The step's sign and its magnitude against the tolerance, registered here
+  // for the convergence test and the bracket update of stage 27. |step| is
+  // the limit when clamped and the rounded magnitude otherwise, and the
+  // rounded magnitude is at most the tolerance exactly when
+  // scaled <= 2 x tolerance. A step of zero is neither positive nor negative.
+  assign step_nonzero = step_exceeds ? (limit_q[10] != '0) : (step_scaled != '0);
+  assign step_small   = step_exceeds ? (limit_q[10] <= 16'(cfg_s26.tolerance))
+                                     : (step_scaled <= {10'd0, cfg_s26.tolerance, 1'b0});
 
   always_comb begin
     if (pr_q.sign) begin
@@ -691,6 +709,7 @@ module dmi_solver
     .y              (delay_int),
     .magnitude      (),
     .magnitude_less (),
+    .scaled         (),
     .overflow       ()
   );
 
@@ -704,6 +723,7 @@ module dmi_solver
     .y              (gx_int),
     .magnitude      (),
     .magnitude_less (),
+    .scaled         (),
     .overflow       ()
   );
 
@@ -717,6 +737,7 @@ module dmi_solver
     .y              (gz_int),
     .magnitude      (),
     .magnitude_less (),
+    .scaled         (),
     .overflow       ()
   );
 
@@ -827,7 +848,10 @@ module dmi_solver
     sl2_q       <= mul_y[7];
     cx_q        <= mul_y[12];
     cz_q        <= mul_y[13];
-    step_q      <= step;
+    step_q          <= step;
+    step_positive_q <= !pr_q.sign && step_nonzero;
+    step_negative_q <= pr_q.sign && step_nonzero;
+    step_small_q    <= step_small;
     in_offset_q <= in_offset[8:0];
   end
 
@@ -841,7 +865,6 @@ module dmi_solver
   logic signed [16:0] hi_new;
   logic signed [18:0] seg_distance;
   logic               in_segment;
-  logic [17:0]        step_abs;
   logic               converged;
   logic               reversed;
   logic               probe;
@@ -864,15 +887,14 @@ module dmi_solver
   assign cfg_s28 = select_cfg(ring[13].parity, cfg0, cfg1);
 
   assign target       = 19'(ring[12].x) - 19'(step_q);
-  assign lo_new       = (step_q < 0 && 17'(ring[12].x) > ring[12].lo) ? 17'(ring[12].x) : ring[12].lo;
-  assign hi_new       = (step_q > 0 && 17'(ring[12].x) < ring[12].hi) ? 17'(ring[12].x) : ring[12].hi;
+  assign lo_new       = (step_negative_q && 17'(ring[12].x) > ring[12].lo) ? 17'(ring[12].x) : ring[12].lo;
+  assign hi_new       = (step_positive_q && 17'(ring[12].x) < ring[12].hi) ? 17'(ring[12].x) : ring[12].hi;
   assign seg_distance = 19'(signed'({1'b0, in_offset_q})) - 19'(step_q);
   assign in_segment   = !seg_distance[18]
                      && (seg_distance <= 19'(signed'({1'b0, (10'd1 << cfg_s27.segment_shift) - 10'd1})));
-  assign step_abs     = step_q[17] ? 18'(-step_q) : 18'(step_q);
-  assign converged    = (step_abs <= 18'(cfg_s27.tolerance) && in_segment)
+  assign converged    = (step_small_q && in_segment)
                      || (18'(hi_new) - 18'(lo_new) <= 18'sd1);
-  assign reversed     = (step_q > 0 && ring[12].last_negative) || (step_q < 0 && ring[12].last_positive);
+  assign reversed     = (step_positive_q && ring[12].last_negative) || (step_negative_q && ring[12].last_positive);
   assign probe        = !(19'(lo_new) < target && target < 19'(hi_new)) || (reversed && !in_segment);
   assign middle       = 17'((18'(lo_new) + 18'(hi_new)) >>> 1);
   assign passes_new   = ring[12].passes + 4'd1;
@@ -886,8 +908,8 @@ module dmi_solver
     hi_offset_q <= 18'(hi_new) - 18'(cfg_s27.x_start);
     converged_q <= converged;
     probe_q     <= probe;
-    positive_q  <= step_q > 0;
-    negative_q  <= step_q < 0;
+    positive_q  <= step_positive_q;
+    negative_q  <= step_negative_q;
     passes_q    <= passes_new;
   end
 
