@@ -212,6 +212,7 @@ ci:
 	python3 model/run_tests.py
 	tests/run_bench.sh
 	$(MAKE) -C tests/unit/solver
+	$(MAKE) -C tests/unit/solver proof
 	$(MAKE) -C tests/unit/lanes
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/placed.odb

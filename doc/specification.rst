@@ -383,7 +383,8 @@ Stages      Work
 20 to 21    d2 (20), sw x L1, sp x L2, c x dx2 and c x dz2 (21)
 22 to 23    reciprocal seed of d2, gx and gz to integers (23)
 24 to 25    d1 x reciprocal and the delay sum (entering 24)
-26          step conversion and damping, offset in the segment
+26          step conversion and damping, the step's sign and its magnitude against the
+            tolerance, offset in the segment
 27          delay conversion, bracket update, convergence test, probe decision, bracket offsets
 28          vertex probe, next estimate, cap, write-back decision, outputs loaded
 29          write-back, chain continuation or a new ray
@@ -981,4 +982,11 @@ c540eff   sequencer: ``active_stress`` is registered from the group's set at the
 c540eff   crossing FIFO: the words take no reset. An acquisition reset cleared words that the
           core side still read for two or three ``clk_core`` edges, so a set could load a
           cleared word with no ``status_cfg_error``.
+31e59a0   solver: the step clamp of stage 26 compares the unrounded value of ``u_f2i_step``
+          (twice the magnitude, so that the rounding increment runs beside the compare), and
+          stage 26 registers the step's sign tests and its magnitude against the tolerance
+          for stage 27; from the setup miss of 0.080 ns at ``u_solver/step_q[1]`` and
+          0.034 ns at ``u_solver/converged_q`` in the whole sign-off run of r29, logic depth
+          in stages 26 and 27. The output is unchanged, and each Newton step still takes 32
+          cycles.
 ========  ==================================================================================

@@ -110,7 +110,9 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 The test command is `make ci` (what `.ci/run` runs). It runs `signoff run signoff/dmi.toml --only
 lock,design,bench,coverage,mutants`, the reference model's tests (`python3 model/run_tests.py`), the
 project's bench (`tests/run_bench.sh`: sign-off's twelve runs and three more that read internal
-signals through `tb/dmi_probes.sv`), the unit benches of the solver and the lanes, the flow through
+signals through `tb/dmi_probes.sv`), the unit benches of the solver and the lanes, the SAT proof
+of the step clamp's identities (`make -C tests/unit/solver proof`, with a mutant that must fail
+it), the flow through
 placement, `signoff run --early` on the placed
 database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). `build/` holds every
 result; each flow stage is redone only when the content of its inputs changes.
