@@ -43,8 +43,8 @@ reason = "scan flops and chains are added by the flow after synthesis; the RTL t
 # can't pair them by name. The equiv check proves the netlist against the
 # synthesised one register by register.
 [[retimed]]
-registers = ["u_solver.fdz2_q*"]
-reason = "Yosys maps the eight-word delay line fdz2_q as a memory and renames its bits"
+registers = ["u_solver.fdz2_q*", "u_solver.fdx2_q*"]
+reason = "Yosys maps the delay lines fdz2_q (eight words) and fdx2_q (nine words) as memories and renames their bits"
 
 # ============================================================================
 # Crossings
