@@ -61,21 +61,21 @@ The insertion delay from each clock port to the clock pins of the flops is given
 table for each corner in ns, with the ``A_CLK`` pins of the ten SRAMs listed apart because the tree
 advances them. A pin's figure is the midpoint of its early and late arrival with 5% on-chip
 variation, on the final database with the extracted parasitics of the corner. The figures are
-given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r29,
+given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r30,
 with the parasitics of ``make views`` (the nominal extraction with its capacitance scaled by 1.12
 at the slow corner and 0.88 at the fast one, as sign-off takes it). Without the derates the flops
-of ``clk_core`` spread over 0.196 ns at the slow corner, within the clock report's bar of 0.2 ns,
-and useful skew stays inside it.
+of ``clk_core`` spread over 0.224 ns at the slow corner, over the clock report's bar of 0.2 ns
+(0.156 ns typical, 0.135 ns fast).
 
 ============  ======  =========  ==========  =========  =====================
 Clock         Corner  Flops min  Flops mean  Flops max  SRAM A_CLK min to max
 ============  ======  =========  ==========  =========  =====================
-``clk_core``  slow    2.173      2.264       2.385      1.590 to 1.740
-``clk_core``  typ     1.412      1.474       1.550      1.045 to 1.135
-``clk_core``  fast    0.965      1.019       1.076      0.721 to 0.791
-``clk_acq``   slow    0.887      0.938       1.035      no SRAM
-``clk_acq``   typ     0.562      0.593       0.658      no SRAM
-``clk_acq``   fast    0.375      0.396       0.442      no SRAM
+``clk_core``  slow    2.169      2.282       2.412      1.571 to 1.711
+``clk_core``  typ     1.425      1.496       1.582      1.035 to 1.129
+``clk_core``  fast    0.986      1.043       1.115      0.731 to 0.796
+``clk_acq``   slow    0.855      0.898       0.983      no SRAM
+``clk_acq``   typ     0.544      0.569       0.624      no SRAM
+``clk_acq``   fast    0.364      0.380       0.420      no SRAM
 ============  ======  =========  ==========  =========  =====================
 
 =================
@@ -88,17 +88,17 @@ skew between the block and its partner included. Each delay counts from the cloc
 at the block's registers (the insertion delay of section 2), not from the clock port.
 The measured column is the external delay plus the worst setup slack of the group at the slow
 corner, which is the most that the chip can spend outside the block. It is given by
-``scripts/port_budgets.tcl`` on the final database of run r29. The shift mode is not measured by
-it. Hold is met at every corner with an external minimum delay of 0. The least hold slack is
-0.035 ns at the fast corner on ``s_axis_tdata``.
+``scripts/port_budgets.tcl`` on the final database of run r30. The shift mode is not measured by
+it. Hold is met at every corner with an external minimum delay of 0. The least hold slack at a
+port is 0.075 ns at the fast corner on ``s_axis_tdata``.
 
 ==============================================  ========  ==============  ========  =======================================
 Ports                                           Clock     Outside budget  Measured  Path outside the block
 ==============================================  ========  ==============  ========  =======================================
-``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.21 ns   controller launch and wire to the pin
+``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.07 ns   controller launch and wire to the pin
 ``s_axis_tready``                               clk_acq   4.5 ns          8.95 ns   wire from the pin and controller setup
-``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.47 ns   wire from the pin and beamformer setup
-``m_axis_tready``                               clk_core  2.9 ns          3.48 ns   beamformer launch and wire to the pin
+``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.61 ns   wire from the pin and beamformer setup
+``m_axis_tready``                               clk_core  2.9 ns          3.24 ns   beamformer launch and wire to the pin
 every port in shift mode                        both      10 ns           not run   tester paths, 40 ns period
 ==============================================  ========  ==============  ========  =======================================
 
@@ -228,18 +228,18 @@ the short edges (section 4).
 6 Scan
 =========
 
-Every one of the block's 11,373 flops is a scan flop on one of eight chains. Chain 0 holds the 290
+Every one of the block's 11,376 flops is a scan flop on one of eight chains. Chain 0 holds the 290
 flops of the ``clk_acq`` domain and is shifted by ``clk_acq``. Chains 1 to 7 hold the ``clk_core``
 flops, 1,583 or 1,584 each, and are shifted by ``clk_core``. The chains are listed in the
 following table, with the lengths that ``scripts/scan_shift.py`` (``make scan_shift``) traced and
-then measured by shifting a pattern through the final netlist of run r29.
+then measured by shifting a pattern through the final netlist of run r30.
 
 =============  ==============  ===============  ============  ===========
 Chain          Scan input      Scan output      Clock         Length
 =============  ==============  ===============  ============  ===========
 0              scan_in[0]      scan_out[0]      ``clk_acq``   290
-1 to 3, 5, 6   scan_in[k]      scan_out[k]      ``clk_core``  1,583 each
-4 and 7        scan_in[k]      scan_out[k]      ``clk_core``  1,584 each
+1 and 4        scan_in[k]      scan_out[k]      ``clk_core``  1,583 each
+2, 3, 5 to 7   scan_in[k]      scan_out[k]      ``clk_core``  1,584 each
 =============  ==============  ===============  ============  ===========
 
 ``scan_mode`` = 1 bypasses the reset synchronisers, so that the reset ports reach the flops
