@@ -111,27 +111,27 @@ on the ``s_axis`` side and 10 fF on every other port.
 
 Each rail enters at six TopMetal2 taps, three at each short end, and these are the block's only
 supply pins. The chip grid must connect to all twelve, over the whole pin. The taps are listed in
-the following table, with their currents at 1.25 times the steady virus power (run r29 final
+the following table, with their currents at 1.25 times the steady virus power (run r30 final
 database, typical corner, ``scripts/em_check.py``).
 
 ======  ===========  =====================  ============
 Rail    Edge         Pin (y, um)            Current
 ======  ===========  =====================  ============
-VDD     west         178.43 to 241.63       32.5 mA
-VDD     west         469.49 to 532.69       27.8 mA
-VDD     west         760.55 to 823.75       37.4 mA
-VDD     east         178.43 to 241.63       31.1 mA
-VDD     east         469.49 to 532.69       25.2 mA
-VDD     east         760.55 to 823.75       36.8 mA
-VSS     west         32.90 to 96.10         36.0 mA
-VSS     west         323.96 to 387.16       28.1 mA
-VSS     west         615.02 to 678.22       33.8 mA
-VSS     east         32.90 to 96.10         36.1 mA
-VSS     east         323.96 to 387.16       26.1 mA
-VSS     east         615.02 to 678.22       30.7 mA
+VDD     west         178.43 to 241.63       32.3 mA
+VDD     west         469.49 to 532.69       27.6 mA
+VDD     west         760.55 to 823.75       37.3 mA
+VDD     east         178.43 to 241.63       30.6 mA
+VDD     east         469.49 to 532.69       25.0 mA
+VDD     east         760.55 to 823.75       36.3 mA
+VSS     west         32.90 to 96.10         35.8 mA
+VSS     west         323.96 to 387.16       27.9 mA
+VSS     west         615.02 to 678.22       33.6 mA
+VSS     east         32.90 to 96.10         35.6 mA
+VSS     east         323.96 to 387.16       25.8 mA
+VSS     east         615.02 to 678.22       30.3 mA
 ======  ===========  =====================  ============
 
-Each rail's taps carry 190.8 mA in all, the current that the power gives. A tap's current is
+Each rail's taps carry 189.0 mA in all, the current that the power gives. A tap's current is
 taken at the analysis's source nodes, since the east VSS taps are also fed from below by the
 TopVia2 arrays of the grid's last TopMetal1 strap.
 
@@ -149,47 +149,48 @@ every window comes from the testbench's runs on the final netlist (``scripts/ir_
 ===================================  ==========  ==================================================
 Workload                             Power       Source
 ===================================  ==========  ==================================================
-virus, whole run                     177.85 mW   run r29 (sign-off r29 power group: 178 mW)
-virus, steady window                 183.16 mW   run r29
-virus, steady window at 1.25 times   228.95 mW   run r29 (190.8 mA on each rail)
-throughput, groups 0 to 1 (410 us)   93.22 mW    run r29, the window of ``make ir_maps``
+virus, whole run                     175.95 mW   run r30 (sign-off r30 power group: 176 mW)
+virus, steady window                 181.45 mW   run r30
+virus, steady window at 1.25 times   226.81 mW   run r30 (189.0 mA on each rail)
+throughput, groups 0 to 1 (410 us)   90.74 mW    run r30, the window of ``make ir_maps``
 ===================================  ==========  ==================================================
 
 The whole throughput run takes about 100 minutes on the netlist, so ``make ir_maps`` takes its
 power over the interval between its first two groups, which hold the run's steady state. Release
 1.0 took 207.01 mW in the steady virus window and 107.64 mW at throughput (run r24); the
-difference is almost all clock power (runs r28 and r29).
+difference is almost all clock power (runs r28 to r30).
 
 4.2 IR drop and electromigration
 --------------------------------
 
 The block's static IR-drop limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the virus power,
 measured from its taps. The chip's own drop up to the taps adds to it, so the chip's budget must
-count the block's drop as part of the total at the block's cells. The figures of run r29 (final
+count the block's drop as part of the total at the block's cells. The figures of run r30 (final
 database, steady virus window) are given in the following table.
 
 =======  ==================  ==================  ======  ===========================
-Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r29, 1.0 x
+Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r30, 1.0 x
 =======  ==================  ==================  ======  ===========================
-VDD      14.30 mV            17.88 mV            25%     6.69 mV
-VSS      9.58 mV             11.97 mV            50%     6.38 mV
+VDD      9.01 mV             11.26 mV            53%     6.39 mV
+VSS      8.04 mV             10.04 mV            58%     6.46 mV
 =======  ==================  ==================  ======  ===========================
 
-The worst VDD point lies under the trunk roots at the band middle (x = 2,172.7 um), where the
-analysis reaches one Metal1 rail through two narrow pieces of its mesh (run r28).
+The worst VDD point lies at a filler cell in the south half of the band (x = 1,219.2 um,
+y = 105.8 um), among the solver's cells beside the SRAM ``u_map_1_1``, and the worst VSS point at
+x = 1,551.4 um, y = 782.5 um in the solver's cells (run r30).
 
 At 1.25 times the steady virus power and 125 C, the supply carries the currents of the
-following table against the kit's DC limits derated from 105 C (run r29).
+following table against the kit's DC limits derated from 105 C (run r30).
 
 =========================================  ===========  ===========  ======
 Item                                       Worst        Limit        Margin
 =========================================  ===========  ===========  ======
 tap pin (63.2 um)                          0.59 mA/um   7.75 mA/um   92%
 TopMetal2 trunk strap (29.1 um)            1.28 mA/um   7.75 mA/um   83%
-TopVia2 under a tap                        0.59 mA/cut  4.85 mA/cut  88%
+TopVia2 under a tap                        0.58 mA/cut  4.85 mA/cut  88%
 TopVia1 under a tap                        0.33 mA/cut  0.68 mA/cut  51%
-Via4, whole grid                           0.06 mA/cut  0.19 mA/cut  68%
-Via1 to Via3, whole grid                   0.02 mA/cut  0.19 mA/cut  87%
+Via4, whole grid                           0.06 mA/cut  0.19 mA/cut  69%
+Via1 to Via3, whole grid                   0.02 mA/cut  0.19 mA/cut  89%
 =========================================  ===========  ===========  ======
 
 Every power, IR and electromigration figure above is an estimate: the typical corner is used,
