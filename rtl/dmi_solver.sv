@@ -319,9 +319,21 @@ module dmi_solver
   // ==========================================================================
   // Stages 31 to 5: positions, profile, surface height
   // ==========================================================================
-  config_t            cfg_s31;
-  config_t            cfg_s1;
-  config_t            cfg_s3;
+  logic signed [15:0] step_x_s31_q;
+  logic signed [15:0] step_z_s31_q;
+  logic        [15:0] pitch_s31_q;
+  logic signed [15:0] x_start_s31_q;
+  logic        [3:0]  shift_s31_q;
+  logic signed [15:0] x0_s1_q;
+  logic signed [15:0] z0_s1_q;
+  logic signed [15:0] origin_x_s1_q;
+  logic signed [15:0] origin_z_s1_q;
+  logic signed [15:0] x_start_s1_q;
+  logic        [3:0]  shift_s1_q;
+  logic        [3:0]  shift_s3_q;
+  config_t            set_s31;
+  config_t            set_s1;
+  config_t            set_s3;
   logic signed [22:0] element_x_product_q;
   logic signed [22:0] element_z_product_q;
   logic [22:0]        target_x_product_q;
@@ -332,32 +344,71 @@ module dmi_solver
   logic signed [15:0] target_z_q;
   logic [8:0]         offset_s1_q;
 
-  assign cfg_s31 = select_cfg(ring[14].parity, cfg0, cfg1);
-  assign cfg_s1  = select_cfg(ring[15].parity, cfg0, cfg1);
-  assign cfg_s3  = select_cfg(ring[0].parity, cfg0, cfg1);
+  // Settings of the slot's set for stages 31, 1 and 3, registered in the
+  // stage before each (30, 32 and 2), in which the slot already sits in the
+  // same ring position. The ring moves only on clk_a, which never fires on
+  // two edges in a row, so at every clk_a edge each register holds the set
+  // select of the slot that its stage reads, sampled one edge earlier. A set
+  // never changes while a ray of its parity is live, so the registered value
+  // equals the direct select; the assertion settings_follow_slot checks it.
+  // The set select is thereby off the position products, the positions and
+  // the slope shift.
+  assign set_s31 = select_cfg(ring[14].parity, cfg0, cfg1);
+  assign set_s1  = select_cfg(ring[15].parity, cfg0, cfg1);
+  assign set_s3  = select_cfg(ring[0].parity, cfg0, cfg1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_x_s31_q  <= '0;
+      step_z_s31_q  <= '0;
+      pitch_s31_q   <= '0;
+      x_start_s31_q <= '0;
+      shift_s31_q   <= '0;
+      x0_s1_q       <= '0;
+      z0_s1_q       <= '0;
+      origin_x_s1_q <= '0;
+      origin_z_s1_q <= '0;
+      x_start_s1_q  <= '0;
+      shift_s1_q    <= '0;
+      shift_s3_q    <= '0;
+    end else begin
+      step_x_s31_q  <= set_s31.step_x;
+      step_z_s31_q  <= set_s31.step_z;
+      pitch_s31_q   <= set_s31.pitch;
+      x_start_s31_q <= set_s31.x_start;
+      shift_s31_q   <= set_s31.segment_shift;
+      x0_s1_q       <= set_s1.x0;
+      z0_s1_q       <= set_s1.z0;
+      origin_x_s1_q <= set_s1.origin_x;
+      origin_z_s1_q <= set_s1.origin_z;
+      x_start_s1_q  <= set_s1.x_start;
+      shift_s1_q    <= set_s1.segment_shift;
+      shift_s3_q    <= set_s3.segment_shift;
+    end
+  end
 
   // Element and pixel position products: stage 31. The slot's element, row
   // and column are fixed from the write-back on, so the products are formed
   // in the carry stages, away from the surface height.
   always_ff @(posedge clk_a) begin
-    element_x_product_q <= signed'({1'b0, ring[14].element}) * cfg_s31.step_x + 23'sd8;
-    element_z_product_q <= signed'({1'b0, ring[14].element}) * cfg_s31.step_z + 23'sd8;
-    target_x_product_q  <= ring[14].col * cfg_s31.pitch + 23'd8;
-    target_z_product_q  <= ring[14].row * cfg_s31.pitch + 23'd8;
+    element_x_product_q <= signed'({1'b0, ring[14].element}) * step_x_s31_q + 23'sd8;
+    element_z_product_q <= signed'({1'b0, ring[14].element}) * step_z_s31_q + 23'sd8;
+    target_x_product_q  <= ring[14].col * pitch_s31_q + 23'd8;
+    target_z_product_q  <= ring[14].row * pitch_s31_q + 23'd8;
   end
 
   // Positions and segment offset: stage 1
   logic [16:0] segment_offset;
   logic [8:0]  segment_mask;
 
-  assign segment_offset = 17'(ring[15].x) - 17'(cfg_s1.x_start);
-  assign segment_mask   = 9'((10'd1 << cfg_s1.segment_shift) - 10'd1);
+  assign segment_offset = 17'(ring[15].x) - 17'(x_start_s1_q);
+  assign segment_mask   = 9'((10'd1 << shift_s1_q) - 10'd1);
 
   always_ff @(posedge clk_a) begin
-    element_x_q <= sat16(24'(cfg_s1.x0) + 24'(element_x_product_q >>> 4));
-    element_z_q <= sat16(24'(cfg_s1.z0) + 24'(element_z_product_q >>> 4));
-    target_x_q  <= sat16(24'(cfg_s1.origin_x) + 24'(target_x_product_q >> 4));
-    target_z_q  <= sat16(24'(cfg_s1.origin_z) + 24'(target_z_product_q >> 4));
+    element_x_q <= sat16(24'(x0_s1_q) + 24'(element_x_product_q >>> 4));
+    element_z_q <= sat16(24'(z0_s1_q) + 24'(element_z_product_q >>> 4));
+    target_x_q  <= sat16(24'(origin_x_s1_q) + 24'(target_x_product_q >> 4));
+    target_z_q  <= sat16(24'(origin_z_s1_q) + 24'(target_z_product_q >> 4));
     offset_s1_q <= segment_offset[8:0] & segment_mask;
   end
 
@@ -438,7 +489,7 @@ module dmi_solver
 
   assign profile_z  = profile_data[15:0];
   assign profile_dz = profile_data[31:16];
-  assign slope_wide = 28'(profile_dz) <<< (4'd12 - cfg_s3.segment_shift);
+  assign slope_wide = 28'(profile_dz) <<< (4'd12 - shift_s3_q);
 
   always_comb begin
     if (slope_wide > 28'sd32767) begin
@@ -474,7 +525,7 @@ module dmi_solver
 
   always_ff @(posedge clk_a) begin
     rise_product_q     <= rise_product;
-    rise_shift_q       <= cfg_s3.segment_shift;
+    rise_shift_q       <= shift_s3_q;
     rise_saturated_q <= slope_high || slope_low;
     if (slope_high) begin
       rise_fixed_q <= 14'((25'sd32767 * signed'({1'b0, offset_s1_q})) >>> 12);
@@ -1067,7 +1118,7 @@ module dmi_solver
   // ==========================================================================
   logic signed [16:0] segment_distance;
 
-  assign segment_distance = 17'(ring[14].x) - 17'(cfg_s31.x_start);
+  assign segment_distance = 17'(ring[14].x) - 17'(x_start_s31_q);
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -1080,7 +1131,7 @@ module dmi_solver
         ring[j] <= ring[j-1];
       end
       ring[14]         <= writeback;
-      ring[15].segment <= 7'(segment_distance >>> cfg_s31.segment_shift);
+      ring[15].segment <= 7'(segment_distance >>> shift_s31_q);
     end
   end
 
@@ -1289,7 +1340,23 @@ module dmi_solver
       (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(!phase_b && current.valid && !leave, 4)) |-> profile_read;
   endproperty
 
+  // At every clk_a edge, which captures stages 31, 1 and 3, the registered
+  // settings of a valid slot in ring positions 14, 15 and 0 equal the
+  // direct select of the slot's set.
+  property settings_follow_slot;
+    @(posedge clk)
+      (rst_n && live && !phase_b && !scan_en) |->
+        ((!ring[14].valid
+          || {step_x_s31_q, step_z_s31_q, pitch_s31_q, x_start_s31_q, shift_s31_q}
+             == {set_s31.step_x, set_s31.step_z, set_s31.pitch, set_s31.x_start, set_s31.segment_shift})
+         && (!ring[15].valid
+          || {x0_s1_q, z0_s1_q, origin_x_s1_q, origin_z_s1_q, x_start_s1_q, shift_s1_q}
+             == {set_s1.x0, set_s1.z0, set_s1.origin_x, set_s1.origin_z, set_s1.x_start, set_s1.segment_shift})
+         && (!ring[0].valid || shift_s3_q == set_s3.segment_shift));
+  endproperty
+
   assert property (pass_reaches_writeback);
   assert property (kept_ray_reads_again);
+  assert property (settings_follow_slot);
 
 endmodule
