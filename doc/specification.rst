@@ -367,7 +367,8 @@ Stages      Work
 ==========  ========================================================================================
 31          element and target position products (element x step, row and column x pitch),
             next segment
-32, 1, 2    profile address (32), ``u_profile`` read (1), capture (2), positions and segment offset (1)
+32, 1, 2    profile address (32), ``u_profile`` read (1), capture (2), positions and segment offset (1),
+            the slot's settings for stage 1 registered (32) and its segment shift for stage 3 (2)
 3           slope shift and saturation, slope x offset product, magnitudes and signs of dx1 and dx2,
             segment shift of the slot's set and the saturated rise with its select
 4           surface height (shift of the rise product and sum), element and target z, dx1 and dx2
@@ -388,7 +389,8 @@ Stages      Work
 27          delay conversion, bracket update, convergence test, probe decision, bracket offsets
 28          vertex probe, next estimate, cap, write-back decision, outputs loaded
 29          write-back, chain continuation or a new ray
-30          no operation
+30          the slot's settings for stage 31 registered (step_x, step_z, pitch, x_start, segment
+            shift)
 ==========  ========================================================================================
 
 A group needs about 4,100 passes for its coarse nodes (1,024 rays) and, with 2% of cells flagged,
@@ -989,4 +991,10 @@ c540eff   crossing FIFO: the words take no reset. An acquisition reset cleared w
           0.034 ns at ``u_solver/converged_q`` in the whole sign-off run of r29, logic depth
           in stages 26 and 27. The output is unchanged, and each Newton step still takes 32
           cycles.
+d5e9081   solver: the settings of the slot's set that stages 31, 1 and 3 read are registered
+          in the stage before each (30, 32 and 2), in which the slot already holds its ring
+          position, so the set select leaves those stages; from the setup miss of 0.174 ns at
+          ``u_solver/target_z_product_q[20]`` in the whole sign-off run of r30 (the slot's
+          parity through two buffers and the select into the position products). The output
+          is unchanged, and each Newton step still takes 32 cycles.
 ========  ==================================================================================
