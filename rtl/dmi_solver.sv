@@ -170,19 +170,16 @@ module dmi_solver
   // because a single phase flop would drive about 1,100 mux inputs.
   (* keep *) logic [2*MULS-1:0] mul_even;
   (* keep *) logic [2*ADDS-1:0] add_even;
-  (* keep *) logic [3:0]        convert_even;
   (* keep *) logic              result_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_even     <= '0;
       add_even     <= '0;
-      convert_even <= '0;
       result_even  <= '0;
     end else begin
       mul_even     <= ~mul_even;
       add_even     <= ~add_even;
-      convert_even <= ~convert_even;
       result_even  <= ~result_even;
     end
   end
@@ -421,10 +418,8 @@ module dmi_solver
   logic [16:0]        dx2_abs;
   logic [16:0]        dz1_abs;
   logic [16:0]        dz2_abs;
-  logic [16:0]        convert_in [2];
-  logic               convert_sign [2];
-  float_t             convert_magnitude [2];
-  float_t             convert_out [2];
+  float_t             convert_x [2];
+  float_t             convert_z [2];
 
   // The x differences are formed a stage early from the slot that enters
   // ring[1] at the same edge, so the converter starts from a register.
@@ -458,26 +453,47 @@ module dmi_solver
   assign dz1_abs = dz1[16] ? difference(ze_q, h_q) : dz1;
   assign dz2_abs = dz2[16] ? difference(h_q, zt_q) : dz2;
 
-  for (genvar i = 0; i < 17; i++) begin : g_convert_select
-    assign convert_in[0][i] = convert_even[i / 9] ? dx1_abs[i] : dz1_abs[i];
-    assign convert_in[1][i] = convert_even[2 + i / 9] ? dx2_abs[i] : dz2_abs[i];
-  end
+  // Each difference has a converter of its own, so that no select sits
+  // between a difference and its converter, and a z difference has no path
+  // into an x register or the reverse.
+  logic [16:0] convert_x_in [2];
+  logic [16:0] convert_z_in [2];
+  logic        convert_x_sign [2];
+  logic        convert_z_sign [2];
+  float_t      convert_x_magnitude [2];
+  float_t      convert_z_magnitude [2];
 
-  assign convert_sign[0] = convert_even[1] ? dx1_negative_q : dz1[16];
-  assign convert_sign[1] = convert_even[3] ? dx2_negative_q : dz2[16];
+  assign convert_x_in[0]   = dx1_abs;
+  assign convert_x_in[1]   = dx2_abs;
+  assign convert_z_in[0]   = dz1_abs;
+  assign convert_z_in[1]   = dz2_abs;
+  assign convert_x_sign[0] = dx1_negative_q;
+  assign convert_x_sign[1] = dx2_negative_q;
+  assign convert_z_sign[0] = dz1[16];
+  assign convert_z_sign[1] = dz2[16];
 
   for (genvar i = 0; i < 2; i++) begin : g_convert
     dmi_i2f #(
       .WIDTH  (17),
       .SIGNED (1'b0)
-    ) u_i2f (
-      .value (convert_in[i]),
-      .y     (convert_magnitude[i])
+    ) u_i2f_x (
+      .value (convert_x_in[i]),
+      .y     (convert_x_magnitude[i])
+    );
+
+    dmi_i2f #(
+      .WIDTH  (17),
+      .SIGNED (1'b0)
+    ) u_i2f_z (
+      .value (convert_z_in[i]),
+      .y     (convert_z_magnitude[i])
     );
 
     always_comb begin
-      convert_out[i]      = convert_magnitude[i];
-      convert_out[i].sign = convert_sign[i];
+      convert_x[i]      = convert_x_magnitude[i];
+      convert_x[i].sign = convert_x_sign[i];
+      convert_z[i]      = convert_z_magnitude[i];
+      convert_z[i].sign = convert_z_sign[i];
     end
   end
 
@@ -800,8 +816,8 @@ module dmi_solver
     zt_q        <= target_z_q;
     z_q         <= profile_z;
     slope_q     <= slope;
-    fdz1_q      <= convert_out[0];
-    fdz2_q[0]   <= convert_out[1];
+    fdz1_q      <= convert_z[0];
+    fdz2_q[0]   <= convert_z[1];
     for (int k = 1; k < 8; k++) begin
       fdz2_q[k] <= fdz2_q[k-1];
     end
@@ -851,8 +867,8 @@ module dmi_solver
 
   always_ff @(posedge clk_b) begin
     h_q         <= height;
-    fdx1_q[0]   <= convert_out[0];
-    fdx2_q[0]   <= convert_out[1];
+    fdx1_q[0]   <= convert_x[0];
+    fdx2_q[0]   <= convert_x[1];
     for (int k = 1; k < 3; k++) begin
       fdx1_q[k] <= fdx1_q[k-1];
     end
