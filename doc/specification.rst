@@ -997,4 +997,10 @@ d5e9081   solver: the settings of the slot's set that stages 31, 1 and 3 read ar
           ``u_solver/target_z_product_q[20]`` in the whole sign-off run of r30 (the slot's
           parity through two buffers and the select into the position products). The output
           is unchanged, and each Newton step still takes 32 cycles.
+39e73d2   solver: each of the differences dx1, dx2, dz1 and dz2 has a converter of its own,
+          in place of two converters shared by the x differences (stage 4) and the z
+          differences (stage 5) through an operand select; from the per-corner ECO rounds of
+          run r31, which started at -0.573 to -0.238 ns, all at ``u_solver/fdx1_q`` and
+          ``u_solver/fdz1_q`` (``u_solver/ze_q`` through the z difference, the select and the
+          converter). The output is unchanged.
 ========  ==================================================================================
