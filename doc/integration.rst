@@ -61,21 +61,21 @@ The insertion delay from each clock port to the clock pins of the flops is given
 table for each corner in ns, with the ``A_CLK`` pins of the ten SRAMs listed apart because the tree
 advances them. A pin's figure is the midpoint of its early and late arrival with 5% on-chip
 variation, on the final database with the extracted parasitics of the corner. The figures are
-given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r30,
+given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r32,
 with the parasitics of ``make views`` (the nominal extraction with its capacitance scaled by 1.12
 at the slow corner and 0.88 at the fast one, as sign-off takes it). Without the derates the flops
-of ``clk_core`` spread over 0.224 ns at the slow corner, over the clock report's bar of 0.2 ns
-(0.156 ns typical, 0.135 ns fast).
+of ``clk_core`` spread over 0.249 ns at the slow corner, over the clock report's bar of 0.2 ns
+(0.162 ns typical, 0.133 ns fast).
 
 ============  ======  =========  ==========  =========  =====================
 Clock         Corner  Flops min  Flops mean  Flops max  SRAM A_CLK min to max
 ============  ======  =========  ==========  =========  =====================
-``clk_core``  slow    2.169      2.282       2.412      1.571 to 1.711
-``clk_core``  typ     1.425      1.496       1.582      1.035 to 1.129
-``clk_core``  fast    0.986      1.043       1.115      0.731 to 0.796
-``clk_acq``   slow    0.855      0.898       0.983      no SRAM
-``clk_acq``   typ     0.544      0.569       0.624      no SRAM
-``clk_acq``   fast    0.364      0.380       0.420      no SRAM
+``clk_core``  slow    2.213      2.340       2.478      1.610 to 1.802
+``clk_core``  typ     1.439      1.522       1.601      1.036 to 1.177
+``clk_core``  fast    0.990      1.055       1.114      0.715 to 0.818
+``clk_acq``   slow    0.801      0.866       0.958      no SRAM
+``clk_acq``   typ     0.513      0.551       0.611      no SRAM
+``clk_acq``   fast    0.348      0.371       0.413      no SRAM
 ============  ======  =========  ==========  =========  =====================
 
 =================
@@ -88,17 +88,17 @@ skew between the block and its partner included. Each delay counts from the cloc
 at the block's registers (the insertion delay of section 2), not from the clock port.
 The measured column is the external delay plus the worst setup slack of the group at the slow
 corner, which is the most that the chip can spend outside the block. It is given by
-``scripts/port_budgets.tcl`` on the final database of run r30. The shift mode is not measured by
+``scripts/port_budgets.tcl`` on the final database of run r32. The shift mode is not measured by
 it. Hold is met at every corner with an external minimum delay of 0. The least hold slack at a
-port is 0.075 ns at the fast corner on ``s_axis_tdata``.
+port is 0.032 ns at the fast corner on ``s_axis_tlast``.
 
 ==============================================  ========  ==============  ========  =======================================
 Ports                                           Clock     Outside budget  Measured  Path outside the block
 ==============================================  ========  ==============  ========  =======================================
-``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.07 ns   controller launch and wire to the pin
-``s_axis_tready``                               clk_acq   4.5 ns          8.95 ns   wire from the pin and controller setup
-``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.61 ns   wire from the pin and beamformer setup
-``m_axis_tready``                               clk_core  2.9 ns          3.24 ns   beamformer launch and wire to the pin
+``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.35 ns   controller launch and wire to the pin
+``s_axis_tready``                               clk_acq   4.5 ns          9.00 ns   wire from the pin and controller setup
+``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.52 ns   wire from the pin and beamformer setup
+``m_axis_tready``                               clk_core  2.9 ns          3.19 ns   beamformer launch and wire to the pin
 every port in shift mode                        both      10 ns           not run   tester paths, 40 ns period
 ==============================================  ========  ==============  ========  =======================================
 
@@ -111,27 +111,27 @@ on the ``s_axis`` side and 10 fF on every other port.
 
 Each rail enters at six TopMetal2 taps, three at each short end, and these are the block's only
 supply pins. The chip grid must connect to all twelve, over the whole pin. The taps are listed in
-the following table, with their currents at 1.25 times the steady virus power (run r30 final
+the following table, with their currents at 1.25 times the steady virus power (run r32 final
 database, typical corner, ``scripts/em_check.py``).
 
 ======  ===========  =====================  ============
 Rail    Edge         Pin (y, um)            Current
 ======  ===========  =====================  ============
-VDD     west         178.43 to 241.63       32.3 mA
+VDD     west         178.43 to 241.63       32.5 mA
 VDD     west         469.49 to 532.69       27.6 mA
-VDD     west         760.55 to 823.75       37.3 mA
-VDD     east         178.43 to 241.63       30.6 mA
-VDD     east         469.49 to 532.69       25.0 mA
-VDD     east         760.55 to 823.75       36.3 mA
-VSS     west         32.90 to 96.10         35.8 mA
-VSS     west         323.96 to 387.16       27.9 mA
-VSS     west         615.02 to 678.22       33.6 mA
-VSS     east         32.90 to 96.10         35.6 mA
-VSS     east         323.96 to 387.16       25.8 mA
-VSS     east         615.02 to 678.22       30.3 mA
+VDD     west         760.55 to 823.75       37.0 mA
+VDD     east         178.43 to 241.63       30.2 mA
+VDD     east         469.49 to 532.69       24.8 mA
+VDD     east         760.55 to 823.75       36.0 mA
+VSS     west         32.90 to 96.10         35.7 mA
+VSS     west         323.96 to 387.16       28.2 mA
+VSS     west         615.02 to 678.22       33.5 mA
+VSS     east         32.90 to 96.10         35.1 mA
+VSS     east         323.96 to 387.16       25.5 mA
+VSS     east         615.02 to 678.22       30.1 mA
 ======  ===========  =====================  ============
 
-Each rail's taps carry 189.0 mA in all, the current that the power gives. A tap's current is
+Each rail's taps carry 188.2 mA in all, the current that the power gives. A tap's current is
 taken at the analysis's source nodes, since the east VSS taps are also fed from below by the
 TopVia2 arrays of the grid's last TopMetal1 strap.
 
@@ -149,48 +149,48 @@ every window comes from the testbench's runs on the final netlist (``scripts/ir_
 ===================================  ==========  ==================================================
 Workload                             Power       Source
 ===================================  ==========  ==================================================
-virus, whole run                     175.95 mW   run r30 (sign-off r30 power group: 176 mW)
-virus, steady window                 181.45 mW   run r30
-virus, steady window at 1.25 times   226.81 mW   run r30 (189.0 mA on each rail)
-throughput, groups 0 to 1 (410 us)   90.74 mW    run r30, the window of ``make ir_maps``
+virus, whole run                     175.21 mW   run r32 (sign-off r32 power group: 175 mW)
+virus, steady window                 180.63 mW   run r32
+virus, steady window at 1.25 times   225.79 mW   run r32 (188.2 mA on each rail)
+throughput, groups 0 to 1 (410 us)   89.97 mW    run r32, the window of ``make ir_maps``
 ===================================  ==========  ==================================================
 
 The whole throughput run takes about 100 minutes on the netlist, so ``make ir_maps`` takes its
 power over the interval between its first two groups, which hold the run's steady state. Release
 1.0 took 207.01 mW in the steady virus window and 107.64 mW at throughput (run r24); the
-difference is almost all clock power (runs r28 to r30).
+difference is almost all clock power (runs r28 to r32).
 
 4.2 IR drop and electromigration
 --------------------------------
 
 The block's static IR-drop limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the virus power,
 measured from its taps. The chip's own drop up to the taps adds to it, so the chip's budget must
-count the block's drop as part of the total at the block's cells. The figures of run r30 (final
+count the block's drop as part of the total at the block's cells. The figures of run r32 (final
 database, steady virus window) are given in the following table.
 
 =======  ==================  ==================  ======  ===========================
-Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r30, 1.0 x
+Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r32, 1.0 x
 =======  ==================  ==================  ======  ===========================
-VDD      9.01 mV             11.26 mV            53%     6.39 mV
-VSS      8.04 mV             10.04 mV            58%     6.46 mV
+VDD      9.31 mV             11.64 mV            51%     6.23 mV
+VSS      8.56 mV             10.70 mV            55%     6.35 mV
 =======  ==================  ==================  ======  ===========================
 
-The worst VDD point lies at a filler cell in the south half of the band (x = 1,219.2 um,
-y = 105.8 um), among the solver's cells beside the SRAM ``u_map_1_1``, and the worst VSS point at
-x = 1,551.4 um, y = 782.5 um in the solver's cells (run r30).
+The worst VDD point lies at a filler cell in the band (x = 2,551.0 um, y = 347.8 um), which
+``scripts/ir_maps.py`` places among the cells of ``u_map_0_0``, and the worst VSS point at a filler
+cell at x = 1,897.9 um, y = 275.9 um among the lane's cells (run r32).
 
 At 1.25 times the steady virus power and 125 C, the supply carries the currents of the
-following table against the kit's DC limits derated from 105 C (run r30).
+following table against the kit's DC limits derated from 105 C (run r32).
 
 =========================================  ===========  ===========  ======
 Item                                       Worst        Limit        Margin
 =========================================  ===========  ===========  ======
 tap pin (63.2 um)                          0.59 mA/um   7.75 mA/um   92%
-TopMetal2 trunk strap (29.1 um)            1.28 mA/um   7.75 mA/um   83%
+TopMetal2 trunk strap (29.1 um)            1.27 mA/um   7.75 mA/um   84%
 TopVia2 under a tap                        0.58 mA/cut  4.85 mA/cut  88%
-TopVia1 under a tap                        0.33 mA/cut  0.68 mA/cut  51%
+TopVia1 under a tap                        0.33 mA/cut  0.68 mA/cut  52%
 Via4, whole grid                           0.06 mA/cut  0.19 mA/cut  69%
-Via1 to Via3, whole grid                   0.02 mA/cut  0.19 mA/cut  89%
+Via1 to Via3, whole grid                   0.03 mA/cut  0.19 mA/cut  86%
 =========================================  ===========  ===========  ======
 
 Every power, IR and electromigration figure above is an estimate: the typical corner is used,
@@ -229,25 +229,25 @@ the short edges (section 4).
 6 Scan
 =========
 
-Every one of the block's 11,376 flops is a scan flop on one of eight chains. Chain 0 holds the 290
+Every one of the block's 11,521 flops is a scan flop on one of eight chains. Chain 0 holds the 290
 flops of the ``clk_acq`` domain and is shifted by ``clk_acq``. Chains 1 to 7 hold the ``clk_core``
-flops, 1,583 or 1,584 each, and are shifted by ``clk_core``. The chains are listed in the
+flops, 1,604 or 1,605 each, and are shifted by ``clk_core``. The chains are listed in the
 following table, with the lengths that ``scripts/scan_shift.py`` (``make scan_shift``) traced and
-then measured by shifting a pattern through the final netlist of run r30.
+then measured by shifting a pattern through the final netlist of run r32.
 
 =============  ==============  ===============  ============  ===========
 Chain          Scan input      Scan output      Clock         Length
 =============  ==============  ===============  ============  ===========
 0              scan_in[0]      scan_out[0]      ``clk_acq``   290
-1 and 4        scan_in[k]      scan_out[k]      ``clk_core``  1,583 each
-2, 3, 5 to 7   scan_in[k]      scan_out[k]      ``clk_core``  1,584 each
+1, 2, 4, 6     scan_in[k]      scan_out[k]      ``clk_core``  1,604 each
+3, 5, 7        scan_in[k]      scan_out[k]      ``clk_core``  1,605 each
 =============  ==============  ===============  ============  ===========
 
 ``scan_mode`` = 1 bypasses the reset synchronisers, so that the reset ports reach the flops
 directly, and ``scan_en`` = 1 selects the scan inputs and opens every clock gate through its
 test enable. Shift runs at 25 MHz (40 ns) on both clocks, which the
 ``shift`` SDC of ``make sdc`` constrains, with the chip's tester paths within 10 ns of the period
-(section 3). A chip-level scan controller needs 1,584 shift cycles to load every chain.
+(section 3). A chip-level scan controller needs 1,605 shift cycles to load every chain.
 
 ==============================
 7 Figures that are estimates

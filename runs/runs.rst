@@ -41,6 +41,7 @@ r28    r28-closure.rst          sign-off            -0.064    -0.149    0.038   
 r29    r29-repairs.rst          sign-off (open)     -0.080    -0.114    0.035   0         0      1,684,355 um2
 r30    r30-step-stages.rst      sign-off (open)     -0.174    -0.555    0.032   0         0      1,682,299 um2
 r31    r31-set-select.rst       sign-off (open)     -0.270    -1.351    0.030   0         0      1,684,799 um2
+r32    r32-converters.rst       sign-off (open)     -0.063    -0.063    0.032   0         0      1,684,915 um2
 =====  =======================  ==================  ========  ========  ======  ========  =====  =============
 
 The r01 figure is the unplaced netlist's; r03's is the solver alone after its clock tree and
