@@ -71,7 +71,9 @@ ended:
    SIGNOFF OPEN dmi (not signed off): 27 passed; open: mutants, slack; not applicable: lock, frozen,
    levels, faults, record
 
-Every other group passed, among them equiv, gatesim (24 of 24), lvs, routing, antenna, clocks,
+The run was made from a second checkout of the same commit, where the ``lock`` group found
+nothing to compare; ``signoff run signoff/dmi.toml --only lock`` (its own ``--out``) from the main
+checkout at 06692f8 then passed it (3 of 3 items). Every other group passed, among them equiv, gatesim (24 of 24), lvs, routing, antenna, clocks,
 electrical, power (175 mW) and ir (6.23 mV on VDD and 6.35 mV on VSS at 1.0 times).
 Hold is met at every corner (0.032 ns worst), and every item of the slack check but the
 functional setup at the slow corner passes, the shift mode among them. With ``--record`` the

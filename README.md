@@ -63,7 +63,8 @@ selects them ahead of the position products (d5e9081), and each of the four diff
 converter of its own, in place of two converters shared by stages 4 and 5 through an operand
 select (39e73d2). Run r31 laid out d5e9081 alone: stage 31 kept slack, and setup missed by
 0.270 ns at the shared converters (runs/r31-set-select.rst). Run r32's whole sign-off ended
-SIGNOFF OPEN: 27 groups pass, and `slack` (setup) and `mutants` are open on their rows of
+SIGNOFF OPEN: 27 groups pass (and `lock`, which a separate `--only lock` run compared), and
+`slack` (setup) and `mutants` are open on their rows of
 signoff/pending. Setup misses by 0.063 ns at one endpoint, `u_solver/u_flat_seed/step_z_product_q[19]`,
 where the coarse group's frame parity selects the flat seed's configuration set ahead of its
 element products, the cause of r30's miss in another place (runs/r32-converters.rst). Of the own
