@@ -8,7 +8,9 @@ module dmi_flat_seed
   input  logic              rst_n,
   input  logic              start,
   input  logic [3:0]        group,
-  input  config_t           cfg,
+  input  logic              parity,
+  input  config_t           cfg0,
+  input  config_t           cfg1,
   output logic              seed_valid,
   output logic [1:0]        seed_element,
   output logic signed [15:0] seed
@@ -56,10 +58,20 @@ module dmi_flat_seed
     return value[15:0];
   endfunction
 
+  // Settings of the group's set
+  config_t cfg;
+
+  assign cfg = parity ? cfg1 : cfg0;
+
   // Element position products, formed one state ahead of POSITION for the
-  // element that follows
+  // element that follows. The products of both sets are formed and the
+  // set's parity picks one at the end, so that the parity, which arrives
+  // with start, is not ahead of the multiplies. The pick is written as
+  // and-or, which resource sharing does not fold back into one multiply.
   logic [1:0]         next_element;
   logic [5:0]         element_index;
+  logic signed [22:0] step_x_set [2];
+  logic signed [22:0] step_z_set [2];
   logic signed [22:0] step_x_product;
   logic signed [22:0] step_z_product;
   logic signed [22:0] step_x_product_q;
@@ -67,8 +79,12 @@ module dmi_flat_seed
 
   assign next_element   = (state == IDLE) ? 2'd0 : element + 2'd1;
   assign element_index  = {group, next_element};
-  assign step_x_product = signed'({1'b0, element_index}) * cfg.step_x + 23'sd8;
-  assign step_z_product = signed'({1'b0, element_index}) * cfg.step_z + 23'sd8;
+  assign step_x_set[0]  = signed'({1'b0, element_index}) * cfg0.step_x + 23'sd8;
+  assign step_x_set[1]  = signed'({1'b0, element_index}) * cfg1.step_x + 23'sd8;
+  assign step_z_set[0]  = signed'({1'b0, element_index}) * cfg0.step_z + 23'sd8;
+  assign step_z_set[1]  = signed'({1'b0, element_index}) * cfg1.step_z + 23'sd8;
+  assign step_x_product = (step_x_set[0] & {23{!parity}}) | (step_x_set[1] & {23{parity}});
+  assign step_z_product = (step_z_set[0] & {23{!parity}}) | (step_z_set[1] & {23{parity}});
 
   // Registered operands. The signed product is complete a cycle before the
   // divider starts, so the divider takes it from a register, clear of its

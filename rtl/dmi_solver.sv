@@ -1273,7 +1273,9 @@ module dmi_solver
     .rst_n        (rst_n),
     .start        (coarse_start),
     .group        (coarse_group),
-    .cfg          (select_cfg(coarse_parity, cfg0, cfg1)),
+    .parity       (coarse_parity),
+    .cfg0         (cfg0),
+    .cfg1         (cfg1),
     .seed_valid   (flat_valid),
     .seed_element (flat_element),
     .seed         (flat_seed)
