@@ -1003,4 +1003,10 @@ d5e9081   solver: the settings of the slot's set that stages 31, 1 and 3 read ar
           run r31, which started at -0.573 to -0.238 ns, all at ``u_solver/fdx1_q`` and
           ``u_solver/fdz1_q`` (``u_solver/ze_q`` through the z difference, the select and the
           converter). The output is unchanged.
+bcb3407   flat seed: the element step products of both configuration sets are formed and the
+          coarse group's set parity picks one at the end, so that the parity, which arrives
+          with start, is no longer ahead of the multiplies; from the setup miss of 0.063 ns at
+          ``u_solver/u_flat_seed/step_z_product_q[19]`` in the whole sign-off run of r32
+          (``u_sequencer/next_parity`` through the set select into the product). The output is
+          unchanged.
 ========  ==================================================================================
