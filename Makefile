@@ -126,7 +126,7 @@ eco: route
 # result's own corner extraction and its report
 ECO_CORNER_ROUNDS := $(shell sed -n 's/^set eco_corner_rounds *//p' flow/eco_corners.tcl)
 eco-corners: eco
-	$(call stage,eco_corners,$(BUILD)/eco.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/clock_loads.tcl flow/corner_spef.tcl flow/corner_report.tcl flow/eco_corners.tcl,$(BUILD)/eco_corners.odb,\
+	$(call stage,eco_corners,$(BUILD)/eco.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/clock_loads.tcl flow/clock_balance.tcl flow/clock_sizes.tcl flow/corner_spef.tcl flow/corner_report.tcl flow/eco_corners.tcl,$(BUILD)/eco_corners.odb,\
 	  for round in $$(seq 1 $(ECO_CORNER_ROUNDS)); do \
 	    previous=$$( [ $$round = 1 ] && echo eco || echo eco_corners_$$((round - 1)) ); \
 	    SPEF_STAGE=$$previous SPEF_CORNER=slow $(BACKEND) flow/corner_spef.tcl && \

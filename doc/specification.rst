@@ -848,11 +848,19 @@ the routed clock wires, with the latest net that has no balance buffer as the ta
 net made late by its balance buffers gives them back. The ECO stage then sizes the leaf-tree and
 balance buffers on the extracted wires: a buffer whose registers hold the earliest or the latest
 clocks steps a size toward the median arrival, pass by pass, and a step that widens the range or
-slows a clock edge beyond 0.2 ns is taken back.
+slows a clock edge beyond 0.2 ns is taken back. No size speeds a lightly loaded pad buffer, so
+the same stage then takes out each pad whose registers lie within 0.06 ns of the latest arrival
+and would lie nearer the median without it: its registers go back on its input net where that
+net keeps eight loads at most, and otherwise the pad moves one level up, ahead of the leaf
+buffer. The SRAM taps are trimmed on the same wires: a chain whose advance lies more than
+0.12 ns from 0.5 ns steps one of its buffers a size, the first of the chain first, and a step
+that does not bring the advance nearer 0.5 ns or slows the SRAM's clock edge beyond 0.2 ns is
+taken back. The first per-corner ECO round runs the size and tap passes again on the first
+extraction that sees the ECO stage's edits.
 
 Useful skew in the ECO rounds moves a register by one buffer (about 0.13 ns at the slow corner)
 only where its clock stays within 0.19 ns of the earliest and of the latest register of its
-clock, so that the clock report's bar still holds with it.
+clock after those passes, so that the clock report's bar still holds with it.
 
 ==================
 14 Power grid

@@ -20,6 +20,8 @@ source flow/settings.tcl
 source flow/backend.tcl
 source flow/eco_nets.tcl
 source flow/clock_loads.tcl
+source flow/clock_balance.tcl
+source flow/clock_sizes.tcl
 set round $::env(ECO_ROUND)
 if {![string is integer -strict $round] || $round < 1 || $round > $eco_corner_rounds} {
   error "ECO_ROUND must be 1 to $eco_corner_rounds, not '$round'"
@@ -447,6 +449,28 @@ proc move_capture_registers {block wire_delay buffer buffer_delay launch_room mi
 # Names of round 1 stay as they were before later rounds existed
 set tag [expr {$round == 1 ? "eco_corners" : "eco_corners$round"}]
 report_worst_slack -max
+
+# From round 2 on, a round whose database meets setup and hold on this
+# corner extraction, without a slew or capacitance miss, makes no edits and
+# keeps its database: in r32 the fourth round started at -0.036 ns and ended
+# at -0.063 ns, since its edits are timed on estimates until the next
+# extraction.
+if {$round > 1 && [slack_ns slow max] >= 0.0 && [slack_ns fast min] >= 0.0 && [slack_ns slow min] >= 0.0
+    && [dict get $electrical slew] == 0 && [dict get $electrical capacitance] == 0} {
+  puts "eco_corners: round $round starts with no miss, database kept"
+  write_db $build_dir/$stage_out.odb
+  extract_routed $build_dir/$stage_out.spef
+  report_stage $stage_out
+  exit
+}
+
+# Round 1 trims the clock once more on this extraction, which is the first
+# to see the wires of the ECO stage's clock edits (clock_sizes.tcl), and
+# useful skew then keeps within the range that the trim leaves
+proc trim_clock_on_extraction {} {
+  size_clock_drivers clk_core 4
+  trim_sram_taps 4
+}
 set window [clock_window clk_core $skew_bar]
 # From round 2 on, the setup repair does not rebuffer: on the new tree (run
 # r27) round 2 stopped in repair_timing with RSZ-0074 ("failed to build tree
@@ -456,6 +480,8 @@ set window [clock_window clk_core $skew_bar]
 set setup_flags [expr {$round == 1 ? {} : {-skip_buffering}}]
 eco_round $block $stage_out $corners_setup_margin {
   if {$round == 1} {
+    trim_clock_on_extraction
+    set window [clock_window clk_core $skew_bar]
     buffer_slow_clock_sinks $block $clock_sink_slew $clock_sink_buffer
     puts "eco_corners: [strengthen_macro_input_drivers $block $macro_input_slew $macro_input_buffer] macro input drivers made $macro_input_buffer"
   } else {
