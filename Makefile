@@ -99,7 +99,7 @@ GDS_CELLS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTER
 # The SRAM libraries carry empty bit-cell placeholders.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts groute route eco eco-corners final gds lef liberty netlist spef sdc views signoff
+.PHONY: cts groute route eco eco-corners eco-limits final gds lef liberty netlist spef sdc views signoff
 
 cts: place
 	$(call stage,cts,$(BUILD)/place.hash $(BACKEND_TCL) flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_loads.tcl constraints/func.sdc,$(BUILD)/cts.odb,\
@@ -138,8 +138,18 @@ eco-corners: eco
 	  REPORT_STAGE=eco_corners $(BACKEND) flow/corner_report.tcl)
 	@cat $(BUILD)/reports/eco_corners_extracted.txt
 
-final: eco-corners
-	$(call stage,final,$(BUILD)/eco_corners.hash $(BACKEND_TCL) flow/finish.tcl,$(BUILD)/final.odb,\
+# SRAM inputs still over their slew limit on the corners' extraction get a
+# buffer at their driver (run r35), then the corners' extraction and report
+eco-limits: eco-corners
+	$(call stage,eco_limits,$(BUILD)/eco_corners.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/corner_spef.tcl flow/corner_report.tcl flow/eco_limits.tcl,$(BUILD)/eco_limits.odb,\
+	  $(BACKEND) flow/eco_limits.tcl && \
+	  SPEF_STAGE=eco_limits SPEF_CORNER=slow $(BACKEND) flow/corner_spef.tcl && \
+	  SPEF_STAGE=eco_limits SPEF_CORNER=fast $(BACKEND) flow/corner_spef.tcl && \
+	  REPORT_STAGE=eco_limits $(BACKEND) flow/corner_report.tcl)
+	@cat $(BUILD)/reports/eco_limits_extracted.txt
+
+final: eco-limits
+	$(call stage,final,$(BUILD)/eco_limits.hash $(BACKEND_TCL) flow/finish.tcl,$(BUILD)/final.odb,\
 	  $(BACKEND) flow/finish.tcl)
 	@cat $(BUILD)/reports/final.txt
 

@@ -3,7 +3,7 @@
 # ============================================================================
 source flow/settings.tcl
 source flow/backend.tcl
-open_routed_stage $build_dir/eco_corners.odb
+open_routed_stage $build_dir/eco_limits.odb
 set block [ord::get_db_block]
 
 global_connect
