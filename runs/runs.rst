@@ -42,6 +42,10 @@ r29    r29-repairs.rst          sign-off (open)     -0.080    -0.114    0.035   
 r30    r30-step-stages.rst      sign-off (open)     -0.174    -0.555    0.032   0         0      1,682,299 um2
 r31    r31-set-select.rst       sign-off (open)     -0.270    -1.351    0.030   0         0      1,684,799 um2
 r32    r32-converters.rst       sign-off (open)     -0.063    -0.063    0.032   0         0      1,684,915 um2
+r33    r35-clock-trim.rst       ECO round 3 start   +0.051    0         0.035   --        --     1,702,346 um2
+r34    r35-clock-trim.rst       ECO stage (trial)   -0.298    -2.242    0.027   --        --     1,700,741 um2
+r35    r35-clock-trim.rst       sign-off (killed)   +0.018    0         0.031   0         --     1,709,245 um2
+r36    r35-clock-trim.rst       sign-off groups     +0.018    0         0.031   0         0      1,709,268 um2
 =====  =======================  ==================  ========  ========  ======  ========  =====  =============
 
 The r01 figure is the unplaced netlist's; r03's is the solver alone after its clock tree and
@@ -54,4 +58,7 @@ and cell area (113,448 cells, 1,746,459.8 um2 in the final stage's report). r27
 is the first run of the rebuilt clock tree; its figures are those of its first per-corner ECO round
 on its own slow and fast extraction, since the second round stopped with a tool error. r28 takes
 r27's database through the last three per-corner rounds and the final stage (flow of 18bb270);
-its figures are the whole sign-off run's.
+its figures are the whole sign-off run's. r33's figures are the flow's own slow and fast extraction
+at the start of its third per-corner round, where it stopped, and r34's its ECO stage's report. r35
+and r36 start from r33's routed database; r36 is r35's per-corner database through the
+``eco_limits`` stage, with every sign-off group that reads the layout, DRC in a run of its own.

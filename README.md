@@ -9,70 +9,76 @@ in IHP SG13G2 with ten kit SRAM macros, at 140 MHz (`clk_core`) with a 100 MHz a
 (`clk_acq`). The specification is [doc/specification.rst](doc/specification.rst) and the port-level
 behaviour is in [doc/interface.rst](doc/interface.rst).
 
-![final layout](runs/r32-final.png)
+![final layout](runs/r35-final.png)
 
-*Final layout, run r32 (runs/r32-converters.rst): SRAM macros in grey in the north and south rows,
+*Final layout, run r35 (runs/r35-clock-trim.rst): SRAM macros in grey in the north and south rows,
 standard-cell density in green, TopMetal2 trunks hatched (VDD red, VSS blue), pin windows outlined.*
 
 ## Targets and results
 
 The targets are the specification's limits (signoff/dmi.limits.toml). The RTL is frozen at
 commit f695e49, with later changes for reasons from reports and listed defects (9481151,
-f7bffc3, fed5c25, 575cd26, 660e039, be2a0e1, fa2d5c7, c540eff, 31e59a0, d5e9081 and 39e73d2,
-specification section 16).
-Every figure below comes from run r32 on main: the flow of commit 554fd51 made the final
-database from the RTL of 39e73d2 in an empty build folder, and the whole `signoff run` and the
-own checks ran on it (runs/r32-converters.rst). The figures of release 1.0 (commit 24a8756, run
-r24, runs/r24-release.rst) follow in parentheses where they differ. A row that names another
-run or commit takes its figure from there.
+f7bffc3, fed5c25, 575cd26, 660e039, be2a0e1, fa2d5c7, c540eff, 31e59a0, d5e9081, 39e73d2 and
+bcb3407, specification section 16).
+The figures below come from run r35 unless a row names another run: the flow of commit 8a20643
+took the RTL of bcb3407 from the routed database of run r33 (every stage up to routing made by
+the same flow files, kept by their input hashes) to the final database, and the whole `signoff
+run` and the own checks ran on it. Run r36 is the flow of da916d7, main's flow, which adds the
+`eco_limits` stage: r35's per-corner database through that stage to new views, with every sign-off
+group but `mutants`, `bench`, `coverage`, `design` and `lock`, which judge the unchanged RTL
+(runs/r35-clock-trim.rst). The figures of release 1.0 (commit 24a8756, run r24,
+runs/r24-release.rst) follow in parentheses where they differ.
 
 Timing is at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5% OCV
 and the specification's uncertainty, on the parasitics that the sign-off command extracts.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| `clk_core` 140 MHz, setup slack >= 0 | missed: setup WNS -0.063 ns, 1 of 23,579 endpoints, in the solver's flat seed (r31: -0.270 ns at the shared converters; r30: -0.174 ns in stage 31; r28: -0.064 ns; release 1.0: +0.014 ns) | r32, 554fd51 |
-| `clk_acq` 100 MHz, setup | met | r32, 554fd51 |
-| shift mode (40 ns), setup and hold | met at every corner | r32, 554fd51 |
-| hold at every corner, both modes | met (0.032 ns worst) | r32, 554fd51 |
-| I/O budgets from the mean clock arrival, port skew | met (`sdc`, `constrained`, `exceptions`, `clocks`); measured budgets and insertion per corner in doc/integration.rst | r32, 554fd51 |
-| clock slew <= 150 ps (typical) | met (`clocks` group passes) | r32, 554fd51 |
-| clock skew <= 0.2 ns (own clock report) | missed at the slow corner: 0.249 ns slow, 0.162 ns typical, 0.133 ns fast (r30: 0.224, 0.156 and 0.135 ns; release 1.0: 0.625, 0.381 and 0.257 ns) | r32, 554fd51 |
-| SRAM clock advance 0.3 to 0.7 ns | missed: two SRAMs over the range at the slow corner, `u_map_0_2` 0.713 ns and `u_map_1_2` 0.715 ns; the other eight 0.539 to 0.639 ns (r30: all ten within, 0.539 to 0.693 ns) | r32, 554fd51 |
-| clock insertion and power | `clk_core` flops at 2.213 to 2.478 ns at the slow corner (release 1.0: 2.554 to 3.179 ns); clock power at the throughput workload 25.53 mW in the clock group, 57.34 mW with the flops' clock pins (release 1.0: 42.84 and 74.03 mW) | r32, 554fd51 |
-| slew, capacitance, fanout | met (`electrical` group passes) | r32, 554fd51 |
-| group interval, two-lane equivalent <= 32,000 cycles | 28,716 (57,432 cycles with `LANES` = 1); a two-lane group of the lane unit bench takes 29,011 cycles | testbench throughput run, c540eff; sign-off's bench on 39e73d2 gives the same 57,432 |
-| Newton step <= 32 cycles | holds: assertion in the solver, every testbench run | testbench, 39e73d2 |
-| about 32,000 cells (specification ceiling 64,000, size check 96,000 without buffers and ties) | 97,033 cells after synthesis, 92,093 without buffers and ties (size check passes); plan missed by a factor of three; 113,356 cells after the ECO rounds | r32, 554fd51 |
-| starting utilisation 52%, strip of about 5:1 | missed by the own utilisation check: the synthesis of 39e73d2 fills 52.67% of the outline frozen at 52% (0.5 points allowed; r30: 52.38%); core 4,335.36 x 873.18 um (4.97:1); 62.10% after routing | r32, 554fd51 |
-| full scan, eight chains | chain 0 the clk_acq flops (290), chains 1 to 7 the clk_core flops (1,604 or 1,605 each) | r32, 554fd51 (floorplan check, scan shift) |
-| signals on Metal1 to Metal5 | Metal2 to Metal5 | r32, 554fd51 (floorplan check) |
-| static IR drop <= 24 mV at 1.25 times virus power | own maps, steady virus window: 11.64 mV VDD, 10.70 mV VSS (margins 51% and 55%; r30: 11.26 and 10.04 mV); sign-off `ir` passes (6.23 and 6.35 mV at 1.0 times, 175 mW) | r32, 554fd51 |
-| supply electromigration at 1.25 times virus power, 125 C | passes; worst margin 51.8% (TopVia1 under the north-west VDD tap), straps 84%, taps 92% | r32, 554fd51 |
-| testbench, coverage, gate-level simulation | sign-off's 12 of 12 runs pass, coverage passes, gate level 24 of 24 on r32's netlists; the project's bench 15 of 15, the unit benches of the solver and the lanes, and the step proof | r32, 554fd51; bench 39e73d2 |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (2 others proved equivalent) and 18 of 20: open | r32, 554fd51 |
-| equivalence, RTL match, crossings, structure, LVS, routing, antennas, grid, DRC | pass (DRC took 7,531 s; sign-off notes that it does not check density, and that the SRAMs are black boxes to DRC and LVS) | r32, 554fd51 |
+| `clk_core` 140 MHz, setup slack >= 0 | met: setup WNS +0.018 ns (r36: +0.018 ns; r32: -0.063 ns; r30: -0.174 ns; release 1.0: +0.014 ns) | r35, 8a20643; r36, da916d7 |
+| `clk_acq` 100 MHz, setup | met | r35, 8a20643 |
+| shift mode (40 ns), setup and hold | met at every corner | r35, 8a20643 |
+| hold at every corner, both modes | met (0.031 ns worst; r36: 0.031 ns) | r35, 8a20643; r36, da916d7 |
+| I/O budgets from the mean clock arrival, port skew | met (`sdc`, `constrained`, `exceptions`, `clocks`); measured budgets and insertion per corner in doc/integration.rst | r35, 8a20643; budgets r36, da916d7 |
+| clock slew <= 150 ps (typical) | met (`clocks` group passes) | r35, 8a20643 |
+| clock skew <= 0.2 ns (own clock report) | met: 0.193 ns slow, 0.151 ns typical, 0.140 ns fast (r32: 0.249, 0.162 and 0.133 ns; release 1.0: 0.625, 0.381 and 0.257 ns) | r35, 8a20643 |
+| SRAM clock advance 0.3 to 0.7 ns | met: 0.532 to 0.578 ns at the slow corner (r32: two SRAMs at 0.713 and 0.715 ns) | r35, 8a20643 |
+| clock insertion and power | `clk_core` flops at 2.139 to 2.335 ns at the slow corner (release 1.0: 2.554 to 3.179 ns); clock power at the throughput workload 31.09 mW in the clock group, 62.93 mW with the flops' clock pins (r32: 25.53 and 57.34 mW; release 1.0: 42.84 and 74.03 mW) | insertion r36, da916d7; power r35, 8a20643 |
+| slew, capacitance, fanout | missed in r35: `u_profile/u_macro/A_ADDR[2]` 0.6104 ns against the SRAM's 0.5952 ns at the slow corner; met in r36 (`electrical` passes) | r35, 8a20643; r36, da916d7 |
+| group interval, two-lane equivalent <= 32,000 cycles | 28,716 (57,432 cycles with `LANES` = 1); a two-lane group of the lane unit bench takes 29,011 cycles | testbench throughput run, c540eff; sign-off's bench on bcb3407 gives the same 57,432 |
+| Newton step <= 32 cycles | holds: assertion in the solver, every testbench run | testbench, bcb3407 |
+| about 32,000 cells (specification ceiling 64,000, size check 96,000 without buffers and ties) | 97,809 cells after synthesis, 92,833 without buffers and ties (size check passes); plan missed by a factor of three; 114,364 cells after the ECO rounds | r35, 8a20643 |
+| starting utilisation 52%, strip of about 5:1 | missed by the own utilisation check: the synthesis of bcb3407 fills 52.93% of the outline frozen at 52% (0.5 points allowed; r32: 52.67%); core 4,335.36 x 873.18 um (4.97:1); 62.74% after routing | r35, 8a20643 |
+| full scan, eight chains | chain 0 the clk_acq flops (290), chains 1 to 7 the clk_core flops (1,604 or 1,605 each) | r35, 8a20643 (floorplan check, scan shift) |
+| signals on Metal1 to Metal5 | Metal2 to Metal5 | r35, 8a20643 (floorplan check) |
+| static IR drop <= 24 mV at 1.25 times virus power | own maps, steady virus window: 12.35 mV VDD, 12.64 mV VSS (r32: 11.64 and 10.70 mV); sign-off `ir` passes (r36: 6.65 and 6.56 mV at 1.0 times, 182 mW) | r35, 8a20643; r36, da916d7 |
+| supply electromigration at 1.25 times virus power, 125 C | passes; worst margin 49.9% (TopVia1 under the north-west VDD tap), straps 83%, taps 92% | r35, 8a20643 |
+| testbench, coverage, gate-level simulation | sign-off's 12 of 12 runs pass, coverage passes, gate level 24 of 24 on r35's netlists (r36: 24 of 24); the project's bench 15 of 15, the unit benches of the solver and the lanes, and the step proof | r35, 8a20643; r36, da916d7; bench bcb3407 |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (2 others proved equivalent) and 17 of 20: open | r35, 8a20643 |
+| equivalence, RTL match, crossings, structure, LVS, routing, antennas, grid, DRC | pass in r35 but DRC, whose decks ended with no error but whose run was killed before it gave a verdict (below); sign-off notes that it does not check density, and that the SRAMs are black boxes to DRC and LVS); r36: each of these but DRC passes, and DRC passed, 4,715 s | r35, 8a20643; r36, da916d7 |
 
 ## Status
 
-The design is not signed off, and release 1.1 is not made. Run r32 laid out the RTL of 39e73d2
-with the flow of 554fd51. Since r30 two RTL changes take the causes of setup misses out of the
-solver (specification sections 4.7 and 16): the settings of the slot's configuration set that
-stages 31, 1 and 3 read are registered a stage earlier, so that the slot's frame parity no longer
-selects them ahead of the position products (d5e9081), and each of the four differences has a
-converter of its own, in place of two converters shared by stages 4 and 5 through an operand
-select (39e73d2). Run r31 laid out d5e9081 alone: stage 31 kept slack, and setup missed by
-0.270 ns at the shared converters (runs/r31-set-select.rst). Run r32's whole sign-off ended
-SIGNOFF OPEN: 27 groups pass (and `lock`, which a separate `--only lock` run compared), and
-`slack` (setup) and `mutants` are open on their rows of
-signoff/pending. Setup misses by 0.063 ns at one endpoint, `u_solver/u_flat_seed/step_z_product_q[19]`,
-where the coarse group's frame parity selects the flat seed's configuration set ahead of its
-element products, the cause of r30's miss in another place (runs/r32-converters.rst). Of the own
-checks, the clock report fails (`clk_core` skew 0.249 ns at the slow corner, and two SRAMs
-advanced by 0.713 and 0.715 ns, over 0.7 ns), and so does the utilisation check (the RTL of
-39e73d2 synthesises to 52.67% of the frozen outline, 0.5 points from 52% allowed); the others
-pass. The hand-off views in views/ and the figures of doc/integration.rst are run r32's. Every
-ECO step of the flow ran on r32; none became unused.
+The design is not signed off, and release 1.1 is not made. Run r35's whole sign-off gave no
+verdict: the kernel's out-of-memory killer ended the sign-off process (8.2 GB) while r36's DRC,
+r36's own checks and a CI dry run ran beside it, after every group but `drc` had printed its
+result and after the DRC decks had ended with no error. It wrote no report and no
+runs/signoff.csv, which keeps r32's figures. Of its printed groups 25 pass, `mutants` is open on
+its row of signoff/pending, and
+`electrical` fails at one SRAM input (`u_profile/u_macro/A_ADDR[2]`, 0.6104 ns against 0.5952 ns
+at the slow corner), which an a22oi_1 drives over a long wire; `slack` fails only on the pending
+row of r32's setup miss, which nothing failed under any more (the row is removed). Setup is met
+(+0.018 ns),
+hold is met, and the own clock report passes at every corner (`clk_core` 0.193 ns at the slow
+corner, SRAM advance 0.532 to 0.578 ns). The `eco_limits` stage of da916d7 puts a buffer at that
+pin's driver; run r36 took r35's database through it, and every sign-off group that reads the
+layout passed on it (23 groups, among them electrical, slack, clocks, gatesim, rtl, equiv, lvs, routing and ir; DRC in a run of its own passed, 4,715 s). The whole `signoff run` has not run on main's flow (da916d7) as
+one run. The own checks ran on the final databases of both runs, with the same figures. Of the own checks, the utilisation
+check fails (the RTL of bcb3407 synthesises to 52.93% of the frozen outline, 0.5 points from
+52% allowed); the others pass. The hand-off views in views/ are r36's; the insertion and port
+budgets of doc/integration.rst are r36's and its power, IR and EM figures r35's (r36's own
+checks gave the same). Every ECO step
+of the flow ran on r35 and r36, but for the per-corner rounds' skip of a round that starts with no
+miss, which no round of r35 met (each started with the SRAM input over its slew limit).
 
 Release 1.0 is commit 24a8756 (releases are named by commit; the history carries no tag), and
 it is rebuilt by `git checkout 24a8756` in a clean clone followed by `make signoff`. Its clean
@@ -82,32 +88,29 @@ checkout ran `make signoff` on the database of run r23 and then `signoff run sig
 
 What is open, with its figure:
 
-- Setup: -0.063 ns at one endpoint of the solver's flat seed (above, signoff/pending). Not tried:
-  forming the flat seed's element products for both sets and picking one by the parity at the
-  end (the parity arrives with the flat seed's start, so the settings cannot be registered a
-  cycle earlier); it needs a new layout.
-- Clock report: `clk_core` skew 0.249 ns at the slow corner (bar 0.2 ns; r30 0.224 ns, r29
-  0.196 ns, each tree built by the same flow), and `u_map_0_2` and `u_map_1_2` advanced by 0.713
-  and 0.715 ns at the slow corner, over the 0.7 ns bound. Not looked into beyond the figures.
-- Utilisation: the synthesis of 39e73d2 (97,033 cells) fills 52.67% of the outline frozen at 52%,
-  over the own check's 0.5 points; the outline stays as frozen, and the design routes at 62.10%.
-- Mutants: 24 of 30 over all modules, 26 needed; control logic 18 of 20 passes. No port sequence
-  reaches the six survivors; each reason is in signoff/pending, and the sign-off proof left each
+- Sign-off of main's flow: r36 (da916d7) ran every sign-off group that reads the layout, not the
+  whole run; r35's whole run (8a20643) failed `electrical` at one SRAM input, which r36 mends.
+- Utilisation: the synthesis of bcb3407 (97,809 cells) fills 52.93% of the outline frozen at
+  52%, over the own check's 0.5 points (signoff/pending); the outline stays as frozen, and the
+  design routes at 62.74%.
+- Mutants: 24 of 30 over all modules, 26 needed; control logic 17 of 20 passes (r35's draw, with
+  one new control survivor whose reason is in signoff/pending). No port sequence reaches the six
+  survivors over all modules; each reason is in signoff/pending, and the sign-off proof left each
   undecided. The row's reason starts with `tool:`, because the command does not apply `patience`
   to the mutant proof as its help states: the proof's CPU limit is 20 s at patience 1 and at 12
-  (run r26, runs/r26-patience.rst), and again in runs r28 to r32. The same proofs run by hand at
-  240 s, which stand in for it, decided none of the eight survivors. Attempts: the reset_core
+  (run r26, runs/r26-patience.rst), and again in runs r28 to r35. The same proofs run by hand at
+  240 s, which stand in for it, decided none of r32's eight survivors. Attempts: the reset_core
   run's check of the release edge, the kink run's face of slope 3 (08426d5), and probes of the
   queue in normal, stalled and stress frames (runs/r24-release.rst).
-- Bench time: sign-off's twelve runs took 70 s alone at 4 cores on c540eff (75 s in r30's whole run,
-  72 s in r32's), against the plan's 40 s; sign-off's bench check passes with a note. The project's bench with its fifteen runs
+- Bench time: sign-off's twelve runs took 70 s alone at 4 cores on c540eff (72 s in r32's whole run,
+  62 s in r35's), against the plan's 40 s; sign-off's bench check passes with a note. The project's bench with its fifteen runs
   takes about 43 s four at a time.
 - Stress groups are slow: a stress frame of a realistic probe with an iteration cap of 12 takes
   about 210,000 cycles a group with one lane, while the lane replays for over 100,000 cycles
   with nothing sent. The specification sets no bound for stress groups.
 - Two-lane engines are tested in the lane unit benches only, since the engine's `LANES` is fixed
   in its package and sign-off's bench builds it once.
-- Size: 97,033 cells against the planned 32,000 (the solver alone is about 66,000; the
+- Size: 97,809 cells against the planned 32,000 (the solver alone is about 66,000; the
   specification's unit table gives the parts). The size check passes.
 - The analysis of the own IR maps takes its layer resistances from the platform's RC settings,
   and whether they match the kit's sheet resistances has not been checked.
@@ -139,7 +142,7 @@ result; each flow stage is redone only when the content of its inputs changes.
 | `make synth` | ORFS synthesis, cells and area by unit |
 | `make synth-solver` | the solver synthesised alone |
 | `make floorplan scan pdn place` | the stages through placement, each saving a database under `build/flow/` |
-| `make cts groute route eco eco-corners final gds` | clock tree, global route, detailed route, the ECO on the routed database, four more ECO rounds, each on the corners' extraction of the database before it, finishing and GDS |
+| `make cts groute route eco eco-corners eco-limits final gds` | clock tree, global route, detailed route, the ECO on the routed database, four more ECO rounds, each on the corners' extraction of the database before it, a buffer for each SRAM input still over its slew limit, finishing and GDS |
 | `make views` | GDS, LEF, Liberty and SPEF by corner (one corner a session), netlist, SDC by mode |
 | `make signoff` | every result from a clean checkout, the whole `signoff run`, then the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make checks` | the project's own checks: scan shift, four-state reset, utilisation, clock skew, IR maps, floorplan and scan chains |
@@ -151,10 +154,11 @@ result; each flow stage is redone only when the content of its inputs changes.
 | `python3 tests/gen_cases.py` | regenerates the testbench's cases from the model |
 
 `BUILD=build/NAME make ...` runs the flow in another folder. A full `make signoff` takes about
-four hours on 8 threads. In run r32 `make views` took 2 h 14 min (placement 6 minutes, clock tree
-7, global route 9, detailed route 36, the ECO stage 19, the four per-corner ECO rounds 50); the
-sign-off run took 125 minutes at -j 10 beside other work, and the own checks about
-78 minutes on 3.
+four hours on 8 threads. In run r35 the ECO stage took 23 minutes and the four per-corner ECO
+rounds 95 (each ran, since each round's start showed the SRAM input over its slew limit); run r33
+had taken the stages before them (placement 6 minutes, clock tree 6, global route 11, detailed
+route 50). In run r36 the `eco_limits` stage took 17 minutes. The sign-off run took
+no verdict (below); r36's groups took 23 minutes at -j 4 and its DRC 79 minutes, and the own checks about 71 minutes on 3.
 
 ## Layout of the repository
 
