@@ -1,14 +1,16 @@
-==========================================================================
-r33 to r35: The flat seed's products of both sets, and the clock trimmed on extracted wires
-==========================================================================
+===========================================================================================
+r33 to r36: The flat seed's products of both sets, and the clock trimmed on extracted wires
+===========================================================================================
 
-Three runs share this record. Run r33 laid out the RTL of bcb3407 (first made on a side branch
+Four runs share this record. Run r33 laid out the RTL of bcb3407 (first made on a side branch
 as 5f08974, with the same RTL) with the unchanged flow of 554fd51, from synthesis to the start of
 the third per-corner ECO round; it was stopped there when the session ended and has no sign-off.
 Run r34 took r33's routed database (every stage up to routing kept by its input hashes) through
 the ECO stage of the new clock trim and the first per-corner round, and was stopped there. Run r35
 is the same routed database through the flow of 8a20643 to the views, with the whole ``signoff
-run`` and the project's own checks on its final database.
+run`` and the project's own checks on its final database. Run r36 takes r35's per-corner
+database through the ``eco_limits`` stage of da916d7 to new views, with the sign-off groups that
+read the layout and the own checks.
 
 The RTL change
 --------------
