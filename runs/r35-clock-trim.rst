@@ -4,7 +4,7 @@ r33 to r36: The flat seed's products of both sets, and the clock trimmed on extr
 
 Four runs share this record. Run r33 laid out the RTL of bcb3407 (first made on a side branch
 as 5f08974, with the same RTL) with the unchanged flow of 554fd51, from synthesis to the start of
-the third per-corner ECO round; it was stopped there when the session ended and has no sign-off.
+the third per-corner ECO round; it was stopped there and has no sign-off.
 Run r34 took r33's routed database (every stage up to routing kept by its input hashes) through
 the ECO stage of the new clock trim and the first per-corner round, and was stopped there. Run r35
 is the same routed database through the flow of 8a20643 to the views, with the whole ``signoff
