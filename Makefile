@@ -107,7 +107,7 @@ cts: place
 	@cat $(BUILD)/reports/cts.txt
 
 groute: cts
-	$(call stage,groute,$(BUILD)/cts.hash $(BACKEND_TCL) flow/global_route.tcl flow/clock_balance.tcl,$(BUILD)/grt.odb,\
+	$(call stage,groute,$(BUILD)/cts.hash $(BACKEND_TCL) flow/global_route.tcl flow/clock_balance.tcl flow/macro_diodes.tcl,$(BUILD)/grt.odb,\
 	  $(BACKEND) flow/global_route.tcl)
 	@cat $(BUILD)/reports/grt.txt
 
@@ -141,7 +141,7 @@ eco-corners: eco
 # SRAM inputs still over their slew limit on the corners' extraction get a
 # buffer at their driver (run r35), then the corners' extraction and report
 eco-limits: eco-corners
-	$(call stage,eco_limits,$(BUILD)/eco_corners.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/corner_spef.tcl flow/corner_report.tcl flow/eco_limits.tcl,$(BUILD)/eco_limits.odb,\
+	$(call stage,eco_limits,$(BUILD)/eco_corners.hash $(BACKEND_TCL) flow/eco_nets.tcl flow/corner_spef.tcl flow/corner_report.tcl flow/eco_limits.tcl flow/macro_diodes.tcl,$(BUILD)/eco_limits.odb,\
 	  $(BACKEND) flow/eco_limits.tcl && \
 	  SPEF_STAGE=eco_limits SPEF_CORNER=slow $(BACKEND) flow/corner_spef.tcl && \
 	  SPEF_STAGE=eco_limits SPEF_CORNER=fast $(BACKEND) flow/corner_spef.tcl && \

@@ -770,6 +770,30 @@ area is about twice the planned 650,000 um^2, so the strip is 4,336 um long inst
 3,560 um and the longest distance is about 2,700 um instead of 2,220 um. The floorplan check holds the figures of the table on the placed
 design.
 
+12.3 Antenna protection at the SRAM pins
+----------------------------------------
+
+The router's antenna check reads each SRAM as its LEF abstract and leaves out the metal inside
+the macro, which alone gives an input a ratio of up to 69 on Metal2 (``A_ADDR[5]``, by the LEF's
+partial metal and gate areas). A diode or a driver protects a gate only from the metal layer that
+joins it, so a routed wire that reaches its driver over a higher layer counts in full. Every SRAM input, the clock included, therefore gets an
+``sg13g2_antennanp`` beside its pin, and every standard-cell input that an SRAM output drives gets
+one beside its cell. The diodes are placed before global routing with every other cell locked.
+A tied input whose tie cell lies within the reach of its pin is protected by the tie cell's own
+diffusion. The last ECO stage repeats the step for nets and cells that the ECO rounds created.
+The reaches are given in the following table.
+
+==========================================  ==========
+Pin                                         Reach
+==========================================  ==========
+SRAM input (beyond the 11.34 um keep-out)   40 um
+gate driven by an SRAM output               8 um
+==========================================  ==========
+
+The own antenna check runs the kit's antenna deck on the final GDS with a diode counted only from
+the metal that joins it, and fails on any ratio above the deck's limit (200 for cumulative metal,
+20 for cumulative vias).
+
 =====================
 13 Clock structure
 =====================

@@ -9,11 +9,14 @@
 # which the rounds' macro-input step leaves, since it only sizes buffers.
 # This stage reads the eco_corners database with the SPEFs of both corners,
 # and each SRAM input slower than slew_bar gets a buf_8 beside its driver,
-# which then drives the wire and every load of the net. It makes no other
-# edit, and without such a pin it writes the database unchanged.
+# which then drives the wire and every load of the net. The SRAM pins, and
+# the gates that the SRAMs drive, then get the diodes that the ECO rounds'
+# new cells and nets lack. Without either edit the stage writes the
+# database unchanged.
 source flow/settings.tcl
 source flow/backend.tcl
 source flow/eco_nets.tcl
+source flow/macro_diodes.tcl
 open_routed_stage $build_dir/eco_corners.odb
 set block [ord::get_db_block]
 read_spef -corner slow $build_dir/eco_corners_slow.spef
@@ -45,7 +48,11 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $slow] == 0} {
-  puts "eco_limits: no SRAM input slower than $slew_bar ns, database kept"
+  puts "eco_limits: no SRAM input slower than $slew_bar ns"
+}
+set diode_points [llength [macro_diode_points $block]]
+if {[llength $slow] == 0 && $diode_points == 0} {
+  puts "eco_limits: every SRAM pin has its diodes, database kept"
 } else {
   set before [net_snapshot $block]
   remove_fillers
@@ -69,6 +76,7 @@ if {[llength $slow] == 0} {
     incr index
   }
   detailed_placement
+  add_macro_diodes $block eco_diode $build_dir/reports/macro_diodes_eco.txt
   check_placement -verbose
   destroy_touched_wires $block $before eco_limits
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_limits.rpt

@@ -7,6 +7,13 @@ open_routed_stage $build_dir/cts.odb
 set block [ord::get_db_block]
 
 # ============================================================================
+# Antenna diodes at the SRAMs
+# ============================================================================
+source flow/macro_diodes.tcl
+add_macro_diodes $block macro_diode $build_dir/reports/macro_diodes_grt.txt
+check_placement -verbose
+
+# ============================================================================
 # Global routing
 # ============================================================================
 pin_access
