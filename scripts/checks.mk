@@ -12,7 +12,7 @@ CHECKS_DB       ?= $(firstword $(wildcard build/flow/final.odb) build/flow/place
 CHECKS_CLOCK_DB ?= $(firstword $(wildcard build/flow/final.odb build/flow/cts.odb) build/flow/placed.odb)
 
 .PHONY: checks checks-selftest check_floorplan scan_shift x_after_reset utilization clock_report ir_maps em port_budgets \
-        clock_breakdown
+        clock_breakdown antenna_strict
 
 # ============================================================================
 # Checks
@@ -54,8 +54,13 @@ port_budgets:
 	    $(CHECKS_OPENROAD) scripts/port_budgets.tcl || exit 1; \
 	done
 
+# Antenna ratios on the final layout, the SRAMs' metal and gates included.
+# Over half an hour on the full block.
+antenna_strict:
+	$(CHECKS_PYTHON) scripts/antenna_strict.py build/flow/final.gds --threads $(CHECKS_THREADS)
+
 # Every check runs, and the first failure does not hide the others
-CHECKS_ALL := check_floorplan scan_shift x_after_reset utilization clock_report ir_maps em
+CHECKS_ALL := check_floorplan scan_shift x_after_reset utilization clock_report ir_maps em antenna_strict
 
 checks:
 	@failed=""; \
@@ -106,6 +111,7 @@ write_verilog build/checks/selftest/scan_good.v
 endef
 
 SELFTEST := $(CHECKS_DIR)/selftest
+SELFTEST_ANTENNA := $(CHECKS_PYTHON) scripts/antenna_strict.py --threads $(CHECKS_THREADS)
 
 # $(1) check name, $(2) command that must fail with a line '$(1): FAIL'
 define expect_fail
@@ -158,4 +164,15 @@ checks-selftest: | $(SELFTEST)
 	fi; \
 	grep "^FAIL  chain 0 does not end on a synchroniser's first stage" $(SELFTEST)/check_floorplan.log || \
 	  { echo "selftest check_floorplan: no first-stage failure"; exit 1; }
+	rm -rf $(SELFTEST)/antenna_strict_inputs
+	$(CHECKS_PYTHON) scripts/antenna_strict.py --make-selftest $(SELFTEST)/antenna_strict_inputs
+	$(call expect_fail,antenna_strict,$(SELFTEST_ANTENNA) $(SELFTEST)/antenna_strict_inputs/antenna_bad.gds --topcell antenna_bad --build $(SELFTEST)/antenna_strict_bad)
+	@grep '^antenna_strict: FAIL .* items in .*(Ant\.b_Metal3' $(SELFTEST)/antenna_strict.log > /dev/null || \
+	  { echo "selftest antenna_strict: no Ant.b_Metal3 item"; exit 1; }
+	$(call expect_fail,antenna_strict,$(SELFTEST_ANTENNA) $(SELFTEST)/antenna_strict_inputs/antenna_late.gds --topcell antenna_late --build $(SELFTEST)/antenna_strict_late)
+	@grep '^antenna_strict: FAIL .* items in .*(Ant\.b_Metal2' $(SELFTEST)/antenna_strict.log > /dev/null || \
+	  { echo "selftest antenna_strict: no Ant.b_Metal2 item under a diode joined on Metal3"; exit 1; }
+	$(SELFTEST_ANTENNA) $(SELFTEST)/antenna_strict_inputs/antenna_good.gds --topcell antenna_good \
+	  --build $(SELFTEST)/antenna_strict_good > $(SELFTEST)/antenna_strict_good.log 2>&1 || \
+	  { echo "selftest antenna_strict: the diode joined on Metal2 was not counted"; exit 1; }
 	@echo "checks-selftest: every check failed on its bad input"

@@ -145,7 +145,7 @@ result; each flow stage is redone only when the content of its inputs changes.
 | `make cts groute route eco eco-corners eco-limits final gds` | clock tree, global route, detailed route, the ECO on the routed database, four more ECO rounds, each on the corners' extraction of the database before it, a buffer for each SRAM input still over its slew limit, finishing and GDS |
 | `make views` | GDS, LEF, Liberty and SPEF by corner (one corner a session), netlist, SDC by mode |
 | `make signoff` | every result from a clean checkout, the whole `signoff run`, then the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make checks` | the project's own checks: scan shift, four-state reset, utilisation, clock skew, IR maps, floorplan and scan chains |
+| `make checks` | the project's own checks: scan shift, four-state reset, utilisation, clock skew, IR maps, floorplan and scan chains, and antenna ratios on the GDS with the SRAMs' own metal and gates (over half an hour) |
 | `make checks-selftest` | each own check on a bad input, which it must fail |
 | `make -f scripts/checks.mk port_budgets` | clock insertion per corner and the measured port budgets of the final database (doc/integration.rst, sections 2 and 3) |
 | `make -f scripts/checks.mk clock_breakdown` | clock power by part in the IR maps' two windows, clock gate activity by unit, insertion per corner and cells by kind (run r25) |
