@@ -790,6 +790,11 @@ SRAM input (beyond the 11.34 um keep-out)   40 um
 gate driven by an SRAM output               8 um
 ==========================================  ==========
 
+The router's antenna repair applies its 10% ratio margin to the partial ratios only, and the kit's
+deck reads a little more metal than the router on some nets. The last ECO stage therefore lowers
+the cumulative limits by 10% within its own session, gives each net over them a diode, and puts
+the limits back before the database is written.
+
 The own antenna check runs the kit's antenna deck on the final GDS with a diode counted only from
 the metal that joins it, and fails on any ratio above the deck's limit (200 for cumulative metal,
 20 for cumulative vias).

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_limits.tcl : SRAM input slews on the corners' own extraction
+# eco_limits.tcl : SRAM input slews and antennas after the ECO rounds
 # ============================================================================
 # The per-corner rounds time their own edits on estimates, and the corners'
 # extraction of their last database can still show an SRAM input over the
@@ -11,8 +11,8 @@
 # and each SRAM input slower than slew_bar gets a buf_8 beside its driver,
 # which then drives the wire and every load of the net. The SRAM pins, and
 # the gates that the SRAMs drive, then get the diodes that the ECO rounds'
-# new cells and nets lack. Without either edit the stage writes the
-# database unchanged.
+# new cells and nets lack, and last every net within the antenna margin of
+# a cumulative limit gets a diode.
 source flow/settings.tcl
 source flow/backend.tcl
 source flow/eco_nets.tcl
@@ -52,7 +52,7 @@ if {[llength $slow] == 0} {
 }
 set diode_points [llength [macro_diode_points $block]]
 if {[llength $slow] == 0 && $diode_points == 0} {
-  puts "eco_limits: every SRAM pin has its diodes, database kept"
+  puts "eco_limits: every SRAM pin has its diodes"
 } else {
   set before [net_snapshot $block]
   remove_fillers
@@ -83,6 +83,53 @@ if {[llength $slow] == 0 && $diode_points == 0} {
   filler_placement $fill_cells
   detailed_route_with_antennas eco_limits
 }
+
+# ============================================================================
+# Antenna margin
+# ============================================================================
+# repair_antennas applies its ratio margin to the partial ratios only, and
+# the kit's deck reads a little more than the router on some nets (200.4
+# against 199.48 on a flop's D input). The cumulative limits are therefore
+# lowered by antenna_ratio_margin for the repair in this session alone and
+# put back before the database is written.
+proc diode_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set cumulative_limits {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] && [[$layer getDefaultAntennaRule] getCAR] > 0} {
+    set rule [$layer getDefaultAntennaRule]
+    lappend cumulative_limits $rule [$rule getCAR]
+    $rule setCAR [expr {[$rule getCAR] * (1.0 - $antenna_ratio_margin / 100.0)}]
+  }
+}
+
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  set diodes [diode_count $block]
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_ratio_margin
+  filler_placement $fill_cells
+  set added [expr {[diode_count $block] - $diodes}]
+  puts "eco_limits: antenna margin round $round, $added diodes"
+  if {$added == 0} {
+    break
+  }
+  detailed_route -output_drc $build_dir/reports/eco_limits_margin_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+}
+check_antennas -report_file $build_dir/reports/eco_limits_antennas_margin.txt
+
+foreach {rule limit} $cumulative_limits {
+  $rule setCAR $limit
+}
+check_antennas -report_file $build_dir/reports/eco_limits_antennas.txt
+global_connect
 
 # ============================================================================
 # Reports
