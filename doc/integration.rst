@@ -61,22 +61,21 @@ The insertion delay from each clock port to the clock pins of the flops is given
 table for each corner in ns, with the ``A_CLK`` pins of the ten SRAMs listed apart because the tree
 advances them. A pin's figure is the midpoint of its early and late arrival with 5% on-chip
 variation, on the final database with the extracted parasitics of the corner. The figures are
-given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r36,
+given by ``scripts/port_budgets.tcl`` (``make port_budgets``) on the final database of run r37,
 with the parasitics of ``make views`` (the nominal extraction with its capacitance scaled by 1.12
 at the slow corner and 0.88 at the fast one, as sign-off takes it). Without the derates the flops
-of ``clk_core`` spread over 0.193 ns at the slow corner, within the clock report's bar of 0.2 ns
-(0.151 ns typical, 0.140 ns fast; the clock report on run r35's final database, whose tree r36
-keeps).
+of ``clk_core`` spread over 0.190 ns at the slow corner, within the clock report's bar of 0.2 ns
+(0.129 ns typical, 0.115 ns fast; the clock report on the same database).
 
 ============  ======  =========  ==========  =========  =====================
 Clock         Corner  Flops min  Flops mean  Flops max  SRAM A_CLK min to max
 ============  ======  =========  ==========  =========  =====================
-``clk_core``  slow    2.139      2.253       2.335      1.617 to 1.716
-``clk_core``  typ     1.381      1.472       1.531      1.041 to 1.125
-``clk_core``  fast    0.940      1.021       1.071      0.718 to 0.787
-``clk_acq``   slow    0.895      0.942       0.965      no SRAM
-``clk_acq``   typ     0.567      0.595       0.612      no SRAM
-``clk_acq``   fast    0.374      0.393       0.405      no SRAM
+``clk_core``  slow    2.136      2.241       2.331      1.614 to 1.745
+``clk_core``  typ     1.386      1.464       1.515      1.040 to 1.134
+``clk_core``  fast    0.951      1.018       1.060      0.718 to 0.785
+``clk_acq``   slow    0.853      0.902       0.923      no SRAM
+``clk_acq``   typ     0.542      0.571       0.587      no SRAM
+``clk_acq``   fast    0.361      0.380       0.392      no SRAM
 ============  ======  =========  ==========  =========  =====================
 
 =================
@@ -89,17 +88,17 @@ skew between the block and its partner included. Each delay counts from the cloc
 at the block's registers (the insertion delay of section 2), not from the clock port.
 The measured column is the external delay plus the worst setup slack of the group at the slow
 corner, which is the most that the chip can spend outside the block. It is given by
-``scripts/port_budgets.tcl`` on the final database of run r36. The shift mode is not measured by
+``scripts/port_budgets.tcl`` on the final database of run r37. The shift mode is not measured by
 it. Hold is met at every corner with an external minimum delay of 0. The least hold slack at a
-port is 0.090 ns at the fast corner on ``s_axis_tdata[8]``.
+port is 0.093 ns at the fast corner on ``s_axis_tdata[7]``.
 
 ==============================================  ========  ==============  ========  =======================================
 Ports                                           Clock     Outside budget  Measured  Path outside the block
 ==============================================  ========  ==============  ========  =======================================
-``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.20 ns   controller launch and wire to the pin
-``s_axis_tready``                               clk_acq   4.5 ns          8.86 ns   wire from the pin and controller setup
-``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.56 ns   wire from the pin and beamformer setup
-``m_axis_tready``                               clk_core  2.9 ns          3.69 ns   beamformer launch and wire to the pin
+``s_axis_tdata``, ``_tvalid``, ``_tlast``       clk_acq   4.5 ns          7.19 ns   controller launch and wire to the pin
+``s_axis_tready``                               clk_acq   4.5 ns          8.87 ns   wire from the pin and controller setup
+``m_axis_*`` outputs and status outputs         clk_core  2.9 ns          5.50 ns   wire from the pin and beamformer setup
+``m_axis_tready``                               clk_core  2.9 ns          3.64 ns   beamformer launch and wire to the pin
 every port in shift mode                        both      10 ns           not run   tester paths, 40 ns period
 ==============================================  ========  ==============  ========  =======================================
 
@@ -112,27 +111,27 @@ on the ``s_axis`` side and 10 fF on every other port.
 
 Each rail enters at six TopMetal2 taps, three at each short end, and these are the block's only
 supply pins. The chip grid must connect to all twelve, over the whole pin. The taps are listed in
-the following table, with their currents at 1.25 times the steady virus power (run r35 final
+the following table, with their currents at 1.25 times the steady virus power (run r37 final
 database, typical corner, ``scripts/em_check.py``).
 
 ======  ===========  =====================  ============
 Rail    Edge         Pin (y, um)            Current
 ======  ===========  =====================  ============
-VDD     west         178.43 to 241.63       33.5 mA
-VDD     west         469.49 to 532.69       28.6 mA
-VDD     west         760.55 to 823.75       38.5 mA
-VDD     east         178.43 to 241.63       31.3 mA
-VDD     east         469.49 to 532.69       26.0 mA
-VDD     east         760.55 to 823.75       37.6 mA
-VSS     west         32.90 to 96.10         37.0 mA
-VSS     west         323.96 to 387.16       29.1 mA
-VSS     west         615.02 to 678.22       34.7 mA
-VSS     east         32.90 to 96.10         36.5 mA
-VSS     east         323.96 to 387.16       26.8 mA
-VSS     east         615.02 to 678.22       31.4 mA
+VDD     west         178.43 to 241.63       33.3 mA
+VDD     west         469.49 to 532.69       28.4 mA
+VDD     west         760.55 to 823.75       38.4 mA
+VDD     east         178.43 to 241.63       31.1 mA
+VDD     east         469.49 to 532.69       25.8 mA
+VDD     east         760.55 to 823.75       37.4 mA
+VSS     west         32.90 to 96.10         36.8 mA
+VSS     west         323.96 to 387.16       29.0 mA
+VSS     west         615.02 to 678.22       34.6 mA
+VSS     east         32.90 to 96.10         36.3 mA
+VSS     east         323.96 to 387.16       26.6 mA
+VSS     east         615.02 to 678.22       31.2 mA
 ======  ===========  =====================  ============
 
-Each rail's taps carry 195.5 mA in all, the current that the power gives. A tap's current is
+Each rail's taps carry 194.5 mA in all, the current that the power gives. A tap's current is
 taken at the analysis's source nodes, since the east VSS taps are also fed from below by the
 TopVia2 arrays of the grid's last TopMetal1 strap.
 
@@ -150,40 +149,39 @@ every window comes from the testbench's runs on the final netlist (``scripts/ir_
 ===================================  ==========  ==================================================
 Workload                             Power       Source
 ===================================  ==========  ==================================================
-virus, whole run                     181.97 mW   run r35 (sign-off r36 power group: 182 mW)
-virus, steady window                 187.66 mW   run r35
-virus, steady window at 1.25 times   234.58 mW   run r35 (195.5 mA on each rail)
-throughput, groups 0 to 1 (410 us)   95.55 mW    run r35, the window of ``make ir_maps``
+virus, whole run                     180.99 mW   run r37 (sign-off's power group: 181 mW)
+virus, steady window                 186.72 mW   run r37
+virus, steady window at 1.25 times   233.39 mW   run r37 (194.5 mA on each rail)
+throughput, groups 0 to 1 (410 us)   94.97 mW    run r37, the window of ``make ir_maps``
 ===================================  ==========  ==================================================
 
 The whole throughput run takes about 100 minutes on the netlist, so ``make ir_maps`` takes its
 power over the interval between its first two groups, which hold the run's steady state. Release
 1.0 took 207.01 mW in the steady virus window and 107.64 mW at throughput (run r24); the
-difference is almost all clock power (runs r28 to r32). Run r35 takes 7.03 mW more than run r32
-in the steady window, 6.77 mW of it clock power in the report's clock group (46.39 against
-39.62 mW).
+difference is almost all clock power (runs r28 to r32). Run r37 takes 0.94 mW less than run r35
+in the steady window, 0.91 mW of it in the report's clock group (45.48 against 46.39 mW).
 
 4.2 IR drop and electromigration
 --------------------------------
 
 The block's static IR-drop limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the virus power,
 measured from its taps. The chip's own drop up to the taps adds to it, so the chip's budget must
-count the block's drop as part of the total at the block's cells. The figures of run r35 (final
+count the block's drop as part of the total at the block's cells. The figures of run r37 (final
 database, steady virus window) are given in the following table.
 
 =======  ==================  ==================  ======  ===========================
-Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r36, 1.0 x
+Rail     Worst drop, 1.0 x   Worst drop, 1.25 x  Margin  Sign-off r37, 1.0 x
 =======  ==================  ==================  ======  ===========================
-VDD      9.88 mV             12.35 mV            49%     6.65 mV
-VSS      10.11 mV            12.64 mV            47%     6.56 mV
+VDD      10.05 mV            12.56 mV            48%     6.68 mV
+VSS      10.10 mV            12.62 mV            47%     6.53 mV
 =======  ==================  ==================  ======  ===========================
 
 The worst VDD point lies at a filler cell in the band (x = 1,253.0 um, y = 733.3 um), which
-``scripts/ir_maps.py`` places among the solver's cells, and the worst VSS point at a dummy clock
-load at x = 1,867.4 um, y = 472.1 um among the lane's cells (run r35).
+``scripts/ir_maps.py`` places among the solver's cells, and the worst VSS point at a clock buffer
+of the lane's tree at x = 1,867.4 um, y = 472.9 um (run r37).
 
 At 1.25 times the steady virus power and 125 C, the supply carries the currents of the
-following table against the kit's DC limits derated from 105 C (run r35).
+following table against the kit's DC limits derated from 105 C (run r37).
 
 =========================================  ===========  ===========  ======
 Item                                       Worst        Limit        Margin
@@ -192,8 +190,8 @@ tap pin (63.2 um)                          0.61 mA/um   7.75 mA/um   92%
 TopMetal2 trunk strap (29.1 um)            1.32 mA/um   7.75 mA/um   83%
 TopVia2 under a tap                        0.60 mA/cut  4.85 mA/cut  88%
 TopVia1 under a tap                        0.34 mA/cut  0.68 mA/cut  50%
-Via4, whole grid                           0.06 mA/cut  0.19 mA/cut  67%
-Via1 to Via3, whole grid                   0.02 mA/cut  0.19 mA/cut  89%
+Via4, whole grid                           0.06 mA/cut  0.19 mA/cut  68%
+Via1 to Via3, whole grid                   0.02 mA/cut  0.19 mA/cut  90%
 =========================================  ===========  ===========  ======
 
 Every power, IR and electromigration figure above is an estimate: the typical corner is used,
@@ -228,6 +226,11 @@ uses Metal5, TopMetal1 and TopMetal2 across the full strip, so no chip wire may 
 signal pins are on Metal4 at the two windows of section 1, and the supply pins on TopMetal2 at
 the short edges (section 4).
 
+The LEF abstract carries no antenna values, so the chip's antenna check sees neither the port
+buffer's gate behind each input pin nor the driver behind each output pin. The chip must place an
+antenna diode beside each input pin of the block and beside each gate that an output pin drives,
+as the block does at its own SRAMs (dmi Specification, section 12.3).
+
 =========
 6 Scan
 =========
@@ -236,7 +239,7 @@ Every one of the block's 11,521 flops is a scan flop on one of eight chains. Cha
 flops of the ``clk_acq`` domain and is shifted by ``clk_acq``. Chains 1 to 7 hold the ``clk_core``
 flops, 1,604 or 1,605 each, and are shifted by ``clk_core``. The chains are listed in the
 following table, with the lengths that ``scripts/scan_shift.py`` (``make scan_shift``) traced and
-then measured by shifting a pattern through the final netlist of run r35.
+then measured by shifting a pattern through the final netlist of run r37.
 
 =============  ==============  ===============  ============  ===========
 Chain          Scan input      Scan output      Clock         Length

@@ -46,6 +46,7 @@ r33    r35-clock-trim.rst       ECO round 3 start   +0.051    0         0.035   
 r34    r35-clock-trim.rst       ECO stage (trial)   -0.298    -2.242    0.027   --        --     1,700,741 um2
 r35    r35-clock-trim.rst       sign-off (killed)   +0.018    0         0.031   0         --     1,709,245 um2
 r36    r35-clock-trim.rst       sign-off groups     +0.018    0         0.031   0         0      1,709,268 um2
+r37    r37-sram-diodes.rst      sign-off (open)     +0.030    0         0.032   0         0      1,711,779 um2
 =====  =======================  ==================  ========  ========  ======  ========  =====  =============
 
 The r01 figure is the unplaced netlist's; r03's is the solver alone after its clock tree and
@@ -61,4 +62,6 @@ r27's database through the last three per-corner rounds and the final stage (flo
 its figures are the whole sign-off run's. r33's figures are the flow's own slow and fast extraction
 at the start of its third per-corner round, where it stopped, and r34's its ECO stage's report. r35
 and r36 start from r33's routed database; r36 is r35's per-corner database through the
-``eco_limits`` stage, with every sign-off group that reads the layout, DRC in a run of its own.
+``eco_limits`` stage, with every sign-off group that reads the layout, DRC in a run of its own. r37 is the
+whole flow from a clean checkout with the SRAM pins' antenna diodes, and its figures are the whole
+sign-off run's.

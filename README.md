@@ -9,9 +9,9 @@ in IHP SG13G2 with ten kit SRAM macros, at 140 MHz (`clk_core`) with a 100 MHz a
 (`clk_acq`). The specification is [doc/specification.rst](doc/specification.rst) and the port-level
 behaviour is in [doc/interface.rst](doc/interface.rst).
 
-![final layout](runs/r35-final.png)
+![final layout](runs/r37-final.png)
 
-*Final layout, run r35 (runs/r35-clock-trim.rst): SRAM macros in grey in the north and south rows,
+*Final layout, run r37 (runs/r37-sram-diodes.rst): SRAM macros in grey in the north and south rows,
 standard-cell density in green, TopMetal2 trunks hatched (VDD red, VSS blue), pin windows outlined.*
 
 ## Targets and results
@@ -20,13 +20,10 @@ The targets are the specification's limits (signoff/dmi.limits.toml). The RTL is
 commit f695e49, with later changes for reasons from reports and listed defects (9481151,
 f7bffc3, fed5c25, 575cd26, 660e039, be2a0e1, fa2d5c7, c540eff, 31e59a0, d5e9081, 39e73d2 and
 bcb3407, specification section 16).
-The figures below come from run r35 unless a row names another run: the flow of commit 8a20643
-took the RTL of bcb3407 from the routed database of run r33 (every stage up to routing made by
-the same flow files, kept by their input hashes) to the final database, and the whole `signoff
-run` and the own checks ran on it. Run r36 is the flow of da916d7, main's flow, which adds the
-`eco_limits` stage: r35's per-corner database through that stage to new views, with every sign-off
-group but `mutants`, `bench`, `coverage`, `design` and `lock`, which judge the unchanged RTL
-(runs/r35-clock-trim.rst). The figures of release 1.0 (commit 24a8756, run r24,
+The figures below come from run r37 unless a row names another run: the flow of commit 92cf311
+built the RTL of bcb3407 from a clean checkout, from synthesis to the views, and the whole `signoff
+run`, the strict antenna check and the other own checks ran on its final database
+(runs/r37-sram-diodes.rst). The figures of release 1.0 (commit 24a8756, run r24,
 runs/r24-release.rst) follow in parentheses where they differ.
 
 Timing is at the slow corner (1.08 V, 125 C) for setup and at every corner for hold, with 5% OCV
@@ -34,51 +31,47 @@ and the specification's uncertainty, on the parasitics that the sign-off command
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| `clk_core` 140 MHz, setup slack >= 0 | met: setup WNS +0.018 ns (r36: +0.018 ns; r32: -0.063 ns; r30: -0.174 ns; release 1.0: +0.014 ns) | r35, 8a20643; r36, da916d7 |
-| `clk_acq` 100 MHz, setup | met | r35, 8a20643 |
-| shift mode (40 ns), setup and hold | met at every corner | r35, 8a20643 |
-| hold at every corner, both modes | met (0.031 ns worst; r36: 0.031 ns) | r35, 8a20643; r36, da916d7 |
-| I/O budgets from the mean clock arrival, port skew | met (`sdc`, `constrained`, `exceptions`, `clocks`); measured budgets and insertion per corner in doc/integration.rst | r35, 8a20643; budgets r36, da916d7 |
-| clock slew <= 150 ps (typical) | met (`clocks` group passes) | r35, 8a20643 |
-| clock skew <= 0.2 ns (own clock report) | met: 0.193 ns slow, 0.151 ns typical, 0.140 ns fast (r32: 0.249, 0.162 and 0.133 ns; release 1.0: 0.625, 0.381 and 0.257 ns) | r35, 8a20643 |
-| SRAM clock advance 0.3 to 0.7 ns | met: 0.532 to 0.578 ns at the slow corner (r32: two SRAMs at 0.713 and 0.715 ns) | r35, 8a20643 |
-| clock insertion and power | `clk_core` flops at 2.139 to 2.335 ns at the slow corner (release 1.0: 2.554 to 3.179 ns); clock power at the throughput workload 31.09 mW in the clock group, 62.93 mW with the flops' clock pins (r32: 25.53 and 57.34 mW; release 1.0: 42.84 and 74.03 mW) | insertion r36, da916d7; power r35, 8a20643 |
-| slew, capacitance, fanout | missed in r35: `u_profile/u_macro/A_ADDR[2]` 0.6104 ns against the SRAM's 0.5952 ns at the slow corner; met in r36 (`electrical` passes) | r35, 8a20643; r36, da916d7 |
+| `clk_core` 140 MHz, setup slack >= 0 | met: setup WNS +0.030 ns at `u_prescan/difference_q[14]` (r35: +0.018 ns; r32: -0.063 ns; release 1.0: +0.014 ns) | r37, 92cf311 |
+| `clk_acq` 100 MHz, setup | met | r37, 92cf311 |
+| shift mode (40 ns), setup and hold | met at every corner | r37, 92cf311 |
+| hold at every corner, both modes | met (0.032 ns worst, an SRAM data input of `u_profile` at the fast corner; r35: 0.031 ns) | r37, 92cf311 |
+| I/O budgets from the mean clock arrival, port skew | met (`sdc`, `constrained`, `exceptions`, `clocks`); measured budgets and insertion per corner in doc/integration.rst | r37, 92cf311 |
+| clock slew <= 150 ps (typical) | met (`clocks` group passes) | r37, 92cf311 |
+| clock skew <= 0.2 ns (own clock report) | met: 0.190 ns slow, 0.129 ns typical, 0.115 ns fast (r35: 0.193, 0.151 and 0.140 ns; release 1.0: 0.625, 0.381 and 0.257 ns) | r37, 92cf311 |
+| SRAM clock advance 0.3 to 0.7 ns | met: 0.500 to 0.586 ns at the slow corner (r35: 0.532 to 0.578 ns) | r37, 92cf311 |
+| clock insertion and power | `clk_core` flops at 2.136 to 2.331 ns at the slow corner (release 1.0: 2.554 to 3.179 ns); clock power at the throughput workload 30.53 mW in the clock group, 62.35 mW with the flops' clock pins (r35: 31.09 and 62.93 mW; release 1.0: 42.84 and 74.03 mW) | r37, 92cf311 |
+| slew, capacitance, fanout | met (`electrical` passes; antenna diodes count as capacitance, not as fanout) | r37, 92cf311 |
+| antenna ratios, the SRAMs' own metal and gates included (own check) | met: the kit's antenna deck with each diode counted only from the metal that joins it finds no item in 31 rules on the final GDS (1,476 s); sign-off's `antenna` group passes | r37, 92cf311 |
 | group interval, two-lane equivalent <= 32,000 cycles | 28,716 (57,432 cycles with `LANES` = 1); a two-lane group of the lane unit bench takes 29,011 cycles | testbench throughput run, c540eff; sign-off's bench on bcb3407 gives the same 57,432 |
 | Newton step <= 32 cycles | holds: assertion in the solver, every testbench run | testbench, bcb3407 |
-| about 32,000 cells (specification ceiling 64,000, size check 96,000 without buffers and ties) | 97,809 cells after synthesis, 92,833 without buffers and ties (size check passes); plan missed by a factor of three; 114,364 cells after the ECO rounds | r35, 8a20643 |
-| starting utilisation 52%, strip of about 5:1 | missed by the own utilisation check: the synthesis of bcb3407 fills 52.93% of the outline frozen at 52% (0.5 points allowed; r32: 52.67%); core 4,335.36 x 873.18 um (4.97:1); 62.74% after routing | r35, 8a20643 |
-| full scan, eight chains | chain 0 the clk_acq flops (290), chains 1 to 7 the clk_core flops (1,604 or 1,605 each) | r35, 8a20643 (floorplan check, scan shift) |
-| signals on Metal1 to Metal5 | Metal2 to Metal5 | r35, 8a20643 (floorplan check) |
-| static IR drop <= 24 mV at 1.25 times virus power | own maps, steady virus window: 12.35 mV VDD, 12.64 mV VSS (r32: 11.64 and 10.70 mV); sign-off `ir` passes (r36: 6.65 and 6.56 mV at 1.0 times, 182 mW) | r35, 8a20643; r36, da916d7 |
-| supply electromigration at 1.25 times virus power, 125 C | passes; worst margin 49.9% (TopVia1 under the north-west VDD tap), straps 83%, taps 92% | r35, 8a20643 |
-| testbench, coverage, gate-level simulation | sign-off's 12 of 12 runs pass, coverage passes, gate level 24 of 24 on r35's netlists (r36: 24 of 24); the project's bench 15 of 15, the unit benches of the solver and the lanes, and the step proof | r35, 8a20643; r36, da916d7; bench bcb3407 |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (2 others proved equivalent) and 17 of 20: open | r35, 8a20643 |
-| equivalence, RTL match, crossings, structure, LVS, routing, antennas, grid, DRC | pass in r35 but DRC, whose decks ended with no error but whose run was killed before it gave a verdict (below); sign-off notes that it does not check density, and that the SRAMs are black boxes to DRC and LVS); r36: each of these but DRC passes, and DRC passed, 4,715 s | r35, 8a20643; r36, da916d7 |
+| about 32,000 cells (specification ceiling 64,000, size check 96,000 without buffers and ties) | 97,809 cells after synthesis, 92,833 without buffers and ties (size check passes); plan missed by a factor of three; 115,340 cells in the final database, 1,206 of them antenna diodes | r37, 92cf311 |
+| starting utilisation 52%, strip of about 5:1 | missed by the own utilisation check: the synthesis of bcb3407 fills 52.93% of the outline frozen at 52% (0.5 points allowed; r32: 52.67%); core 4,335.36 x 873.18 um (4.97:1); 62.81% after routing | r37, 92cf311 |
+| full scan, eight chains | chain 0 the clk_acq flops (290), chains 1 to 7 the clk_core flops (1,604 or 1,605 each) | r37, 92cf311 (floorplan check, scan shift) |
+| signals on Metal1 to Metal5 | Metal2 to Metal5 | r37, 92cf311 (floorplan check) |
+| static IR drop <= 24 mV at 1.25 times virus power | own maps, steady virus window: 12.56 mV VDD, 12.62 mV VSS (r35: 12.35 and 12.64 mV); sign-off `ir` passes (6.68 and 6.53 mV at 1.0 times, 181 mW) | r37, 92cf311 |
+| supply electromigration at 1.25 times virus power, 125 C | passes; worst margin 50.1% (TopVia1 under the north-west VDD tap), straps 83%, taps 92% | r37, 92cf311 |
+| testbench, coverage, gate-level simulation | sign-off's 12 of 12 runs pass, coverage passes, gate level 24 of 24 on r37's netlists; the project's bench 15 of 15, the unit benches of the solver and the lanes, and the step proof | r37, 92cf311; bench bcb3407 |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (2 others proved equivalent) and 17 of 20: open | r37, 92cf311 |
+| equivalence, RTL match, crossings, structure, LVS, routing, antennas, grid, DRC | pass (`drc` ran 862 KLayout rules with no marker in 4,915 s); sign-off notes that it does not check density, and that the SRAMs are black boxes to DRC and LVS | r37, 92cf311 |
 
 ## Status
 
-The design is not signed off, and release 1.1 is not made. Run r35's whole sign-off gave no
-verdict: the kernel's out-of-memory killer ended the sign-off process (8.2 GB) while r36's DRC,
-r36's own checks and a CI dry run ran beside it, after every group but `drc` had printed its
-result and after the DRC decks had ended with no error. It wrote no report and no
-runs/signoff.csv, which keeps r32's figures. Of its printed groups 25 pass, `mutants` is open on
-its row of signoff/pending, and
-`electrical` fails at one SRAM input (`u_profile/u_macro/A_ADDR[2]`, 0.6104 ns against 0.5952 ns
-at the slow corner), which an a22oi_1 drives over a long wire; `slack` fails only on the pending
-row of r32's setup miss, which nothing failed under any more (the row is removed). Setup is met
-(+0.018 ns),
-hold is met, and the own clock report passes at every corner (`clk_core` 0.193 ns at the slow
-corner, SRAM advance 0.532 to 0.578 ns). The `eco_limits` stage of da916d7 puts a buffer at that
-pin's driver; run r36 took r35's database through it, and every sign-off group that reads the
-layout passed on it (23 groups, among them electrical, slack, clocks, gatesim, rtl, equiv, lvs, routing and ir; DRC in a run of its own passed, 4,715 s). The whole `signoff run` has not run on main's flow (da916d7) as
-one run. The own checks ran on the final databases of both runs, with the same figures. Of the own checks, the utilisation
-check fails (the RTL of bcb3407 synthesises to 52.93% of the frozen outline, 0.5 points from
-52% allowed); the others pass. The hand-off views in views/ are r36's; the insertion and port
-budgets of doc/integration.rst are r36's and its power, IR and EM figures r35's (r36's own
-checks gave the same). Every ECO step
-of the flow ran on r35 and r36, but for the per-corner rounds' skip of a round that starts with no
-miss, which no round of r35 met (each started with the SRAM input over its slew limit).
+The design is not signed off, and release 1.1 is not made. Run r37 rebuilt the block from a
+clean checkout and ran the whole `signoff run --record` on it: SIGNOFF OPEN, with 29 groups passed and `mutants` alone open on its row of signoff/pending
+(24 of 30 over all modules, 26 needed). Setup is met at +0.030 ns, hold at 0.032 ns, and DRC,
+LVS, electrical, antenna, IR and power pass.
+
+Every SRAM input, the clock included, has an antenna diode beside its pin, and every gate that
+an SRAM output drives has one beside it (specification 12.3). Sign-off's `antenna` group judges
+the router's check, which reads the SRAMs from their LEF and leaves out their own metal, and the
+kit's deck counts a diode that only a higher metal joins. The own `antenna_strict` check stands
+in for both: it runs the kit's deck with each diode counted only from the metal that joins it,
+on the final GDS with the macros' metal and gates, and passed on r37 with no item in 31 rules.
+Of the other own checks, the utilisation check fails (the RTL of bcb3407 synthesises to 52.93% of
+the frozen outline, 0.5 points from 52% allowed), and the others pass, among them the clock report (`clk_core` 0.190 ns at the slow
+corner, SRAM advance 0.500 to 0.586 ns). `make checks-selftest` passes. The hand-off views in views/
+and the figures of doc/integration.rst are r37's. Every ECO step of the flow ran in r37, the
+per-corner rounds' skip of a round that starts with no miss among them (rounds 3 and 4).
 
 Release 1.0 is commit 24a8756 (releases are named by commit; the history carries no tag), and
 it is rebuilt by `git checkout 24a8756` in a clean clone followed by `make signoff`. Its clean
@@ -88,22 +81,20 @@ checkout ran `make signoff` on the database of run r23 and then `signoff run sig
 
 What is open, with its figure:
 
-- Sign-off of main's flow: r36 (da916d7) ran every sign-off group that reads the layout, not the
-  whole run; r35's whole run (8a20643) failed `electrical` at one SRAM input, which r36 mends.
 - Utilisation: the synthesis of bcb3407 (97,809 cells) fills 52.93% of the outline frozen at
   52%, over the own check's 0.5 points (signoff/pending); the outline stays as frozen, and the
-  design routes at 62.74%.
-- Mutants: 24 of 30 over all modules, 26 needed; control logic 17 of 20 passes (r35's draw, with
-  one new control survivor whose reason is in signoff/pending). No port sequence reaches the six
+  design routes at 62.81%.
+- Mutants: 24 of 30 over all modules, 26 needed; control logic 17 of 20 passes (the draw of r35
+  and r37, with one control survivor since r35 whose reason is in signoff/pending). No port sequence reaches the six
   survivors over all modules; each reason is in signoff/pending, and the sign-off proof left each
   undecided. The row's reason starts with `tool:`, because the command does not apply `patience`
   to the mutant proof as its help states: the proof's CPU limit is 20 s at patience 1 and at 12
-  (run r26, runs/r26-patience.rst), and again in runs r28 to r35. The same proofs run by hand at
+  (run r26, runs/r26-patience.rst), and again in runs r28 to r37. The same proofs run by hand at
   240 s, which stand in for it, decided none of r32's eight survivors. Attempts: the reset_core
   run's check of the release edge, the kink run's face of slope 3 (08426d5), and probes of the
   queue in normal, stalled and stress frames (runs/r24-release.rst).
 - Bench time: sign-off's twelve runs took 70 s alone at 4 cores on c540eff (72 s in r32's whole run,
-  62 s in r35's), against the plan's 40 s; sign-off's bench check passes with a note. The project's bench with its fifteen runs
+  62 s in r35's, 58 s in r37's), against the plan's 40 s; sign-off's bench check passes with a note. The project's bench with its fifteen runs
   takes about 43 s four at a time.
 - Stress groups are slow: a stress frame of a realistic probe with an iteration cap of 12 takes
   about 210,000 cycles a group with one lane, while the lane replays for over 100,000 cycles
@@ -153,12 +144,11 @@ result; each flow stage is redone only when the content of its inputs changes.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `python3 tests/gen_cases.py` | regenerates the testbench's cases from the model |
 
-`BUILD=build/NAME make ...` runs the flow in another folder. A full `make signoff` takes about
-four hours on 8 threads. In run r35 the ECO stage took 23 minutes and the four per-corner ECO
-rounds 95 (each ran, since each round's start showed the SRAM input over its slew limit); run r33
-had taken the stages before them (placement 6 minutes, clock tree 6, global route 11, detailed
-route 50). In run r36 the `eco_limits` stage took 17 minutes. The sign-off run took
-no verdict (below); r36's groups took 23 minutes at -j 4 and its DRC 79 minutes, and the own checks about 71 minutes on 3.
+`BUILD=build/NAME make ...` runs the flow in another folder. In run r37, from a clean checkout on
+8 threads, synthesis took 2 minutes, placement 6, the clock tree 6, global route 10, detailed
+route 40, the ECO stage 33, the four per-corner rounds 47 (the last two kept their database),
+`eco_limits` 25 and the views 2. The whole sign-off run took 81 minutes at -j 10, most of it in `drc`,
+the own checks 65 minutes on 3 threads beside it, and `antenna_strict` 25 minutes before them.
 
 ## Layout of the repository
 
