@@ -14,7 +14,9 @@ Two SRAM address nets of the layout of commit 469c5e0 broke the cumulative metal
 measured on the GDS with the metal and gates inside the macros. That layout is not on this machine
 and was not measured again here. check_antennas and sign-off's ``antenna`` group passed it for two
 reasons. The router's check reads an SRAM input from its LEF and leaves out the metal inside the
-macro, which alone gives an input a ratio of up to 69 on Metal2 (``A_ADDR[5]``). And the kit's
+macro, which alone gives an input a ratio of up to 69 on Metal2 (``A_ADDR[5]``). On r37's final
+database ``check_antennas -verbose`` gives ``u_map_1_2/u_macro/A_ADDR[7]`` a Metal2 ratio of 1.49,
+where the pin's partial metal area in the LEF alone gives 61.8. And the kit's
 antenna deck counts a driver or diode that only a higher metal joins, so an address wire that
 climbs to Metal4 on its way from the driver leaves its Metal3 part unprotected.
 
