@@ -773,15 +773,15 @@ design.
 12.3 Antenna protection at the SRAM pins
 ----------------------------------------
 
-The router's antenna check reads each SRAM as its LEF abstract and leaves out the metal inside
-the macro, which alone gives an input a ratio of up to 69 on Metal2 (``A_ADDR[5]``, by the LEF's
-partial metal and gate areas). A diode or a driver protects a gate only from the metal layer that
-joins it, so a routed wire that reaches its driver over a higher layer counts in full. Every SRAM input, the clock included, therefore gets an
-``sg13g2_antennanp`` beside its pin, and every standard-cell input that an SRAM output drives gets
-one beside its cell. The diodes are placed before global routing with every other cell locked.
-A tied input whose tie cell lies within the reach of its pin is protected by the tie cell's own
-diffusion. The last ECO stage repeats the step for nets and cells that the ECO rounds created.
-The reaches are given in the following table.
+The router's antenna check reads each SRAM as its LEF abstract and leaves out the metal inside the
+macro, which alone gives an input a ratio of up to 69 on Metal2 (``A_ADDR[5]``, by the LEF's partial
+metal and gate areas). A diode or a driver protects a gate only from the metal layer that joins it,
+so a routed wire that reaches its driver over a higher layer counts in full. Every SRAM input, the
+clock included, therefore gets an ``sg13g2_antennanp`` beside its pin, and every standard-cell input
+that an SRAM output drives gets one beside its cell. The diodes are placed before global routing
+with every other cell locked. A tied input whose tie cell lies within the reach of its pin is
+protected by the tie cell's own diffusion. The last ECO stage repeats the step for nets and cells
+that the ECO rounds created. The reaches are given in the following table.
 
 ==========================================  ==========
 Pin                                         Reach
