@@ -15,12 +15,13 @@ export SDC_FILE           ?= $(flow_dir)../constraints/func.sdc
 # Hierarchical synthesis keeps each unit's cells under its instance name, and
 # the area script, which maps for delay, meets the core clock. A module keeps
 # its own level only where its RTL says (* keep_hierarchy *): the floorplan's
-# units, the synchronisers, clock gates, register copies, the lane's adders
-# and the flat seed with its divider. The size threshold below keeps no other
-# module, so the solver's float units, converters and seed tables merge into
-# the solver, and synthesis removes the registers and logic that the solver
-# leaves constant or unread. SYNTH_OPT_HIER carries constants and unread
-# outputs across the levels that stay.
+# units, the synchronisers, clock gates, register copies, the lane's adders,
+# the solver's float multipliers and adders, and the flat seed with its
+# divider. The size threshold below keeps no other module, so the solver's
+# converters and seed tables merge into the solver, and synthesis removes the
+# registers and logic that the solver leaves constant or unread.
+# SYNTH_OPT_HIER carries constants and unread outputs across the levels that
+# stay.
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
