@@ -1046,13 +1046,4 @@ bcb3407   flat seed: the element step products of both configuration sets are fo
           ``u_solver/u_flat_seed/step_z_product_q[19]`` in the whole sign-off run of r32
           (``u_sequencer/next_parity`` through the set select into the product). The output is
           unchanged.
-854a08e   synthesis: a module keeps its own level only where its RTL marks it
-          ``keep_hierarchy`` (the units of section 2, the synchronisers, clock gates, register
-          copies, the lane's adders, the solver's multipliers, adders and seed tables, and the
-          flat seed with its divider), so the solver's integer-float converters merge into the
-          solver, and constants and unread outputs cross the levels that stay
-          (``flow/config.mk``); from the own utilisation check, which the synthesis of bcb3407
-          failed at 52.93% of the outline frozen at 52%. Synthesis then removes the logic and
-          registers that are constant or unread across the former boundaries. The output is
-          unchanged.
 ========  ==================================================================================

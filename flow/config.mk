@@ -13,20 +13,10 @@ export SDC_FILE           ?= $(flow_dir)../constraints/func.sdc
 # Synthesis
 # ============================================================================
 # Hierarchical synthesis keeps each unit's cells under its instance name, and
-# the area script, which maps for delay, meets the core clock. A module keeps
-# its own level only where its RTL says (* keep_hierarchy *): the floorplan's
-# units, the synchronisers, clock gates, register copies, the lane's adders,
-# the solver's float multipliers, adders and seed tables, and the flat seed
-# with its divider. The size threshold below keeps no other module, so the
-# solver's integer-float converters merge into the solver, and synthesis
-# removes the logic and registers that the solver leaves constant or unread.
-# SYNTH_OPT_HIER carries constants and unread outputs across the levels that
-# stay.
-export SYNTH_HDL_FRONTEND      = slang
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
-export SYNTH_OPT_HIER          = 1
-export ABC_AREA                = 1
+# the area script, which maps for delay, meets the core clock.
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_HIERARCHICAL  = 1
+export ABC_AREA            = 1
 
 # ============================================================================
 # Views: both macros from the kit, both corners

@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_acq_if.sv : input stream and crossing FIFO write side
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_acq_if (
   input  logic        clk_acq,
   input  logic        rst_acq_n,

@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_clock_gate.sv : clock gate with scan test enable
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_clock_gate (
   input  logic clk,
   input  logic enable,

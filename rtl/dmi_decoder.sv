@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_decoder.sv : packet decoder and configuration sets
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_decoder
   import dmi_pkg::*;
 (

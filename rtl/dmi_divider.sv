@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_divider.sv : sequential signed divider, truncating toward zero
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_divider #(
   parameter int NUM_W = 34,
   parameter int DEN_W = 17

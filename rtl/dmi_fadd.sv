@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_fadd.sv : solver float add, two stages, truncating
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_fadd
   import dmi_pkg::*;
 (

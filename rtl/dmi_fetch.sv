@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_fetch.sv : corner fetch from the active map bank
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_fetch (
   input  logic               clk,
   input  logic               rst_n,

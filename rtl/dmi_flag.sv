@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_flag.sv : corner gradient disagreement test of one cell
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_flag (
   input  logic               clk,
   input  logic               rst_n,

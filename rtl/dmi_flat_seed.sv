@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_flat_seed.sv : flat-surface seeds of a coarse group
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_flat_seed
   import dmi_pkg::*;
 (

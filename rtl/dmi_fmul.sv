@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_fmul.sv : solver float multiply, two stages, truncating
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_fmul
   import dmi_pkg::*;
 (

@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_lane.sv : Hermite bicubic interpolation lane
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_lane #(
   parameter int ROW_FIRST = 0,
   parameter int ROWS      = 4

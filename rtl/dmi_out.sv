@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_out.sv : entry merge, skid buffer and output stream
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_out #(
   parameter int LANES = dmi_pkg::LANES
 ) (

@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_prescan.sv : flag test of a solved group and recompute seeds
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_prescan
   import dmi_pkg::*;
 (

@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_queue.sv : recompute queue control and read buffer
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_queue
   import dmi_pkg::*;
 (

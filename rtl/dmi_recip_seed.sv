@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_recip_seed.sv : reciprocal seed, two stages
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_recip_seed
   import dmi_pkg::*;
 (

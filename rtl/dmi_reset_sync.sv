@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_reset_sync.sv : reset synchroniser with scan bypass
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_reset_sync (
   input  logic clk,
   input  logic rst_in_n,

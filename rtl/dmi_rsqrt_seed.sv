@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_rsqrt_seed.sv : reciprocal square root seed, two stages
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_rsqrt_seed
   import dmi_pkg::*;
 (

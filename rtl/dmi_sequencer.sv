@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_sequencer.sv : frame, group and map bank control
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_sequencer
   import dmi_pkg::*;
 (

@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_solver.sv : Newton ray solver, 16 slots, 32-stage pass
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_solver
   import dmi_pkg::*;
 (

@@ -1,8 +1,6 @@
 // ============================================================================
 // dmi_sram_word.sv : 256 x 32 memory with capture register 
 // ============================================================================
-// Synthesis keeps this module as its own level (see flow/config.mk).
-(* keep_hierarchy *)
 module dmi_sram_word (
   input  logic        clk,
   input  logic        rst_n,

@@ -40,15 +40,11 @@ reason = "scan flops and chains are added by the flow after synthesis; the RTL t
 
 # Synthesis maps the solver's delay line fdz2_q, an unpacked array of eight
 # floats, as a memory and names its bits by word and offset, so the rtl check
-# can't pair them by name. The delay lines r1_q, r2_q and pf_q (three floats
-# each) take no reset, and their sign bits are constant: synthesis replaces
-# those registers by constants and names the remaining bits by word and
-# offset, so the rtl check pairs them with the wrong bits of the RTL. The
-# equiv check proves the netlist against the synthesised one register by
-# register.
+# can't pair them by name. The equiv check proves the netlist against the
+# synthesised one register by register.
 [[retimed]]
-registers = ["u_solver.fdz2_q*", "u_solver.fdx2_q*", "u_solver.r1_q*", "u_solver.r2_q*", "u_solver.pf_q*"]
-reason = "Yosys maps the delay lines fdz2_q (eight words) and fdx2_q (nine words) as memories and renames their bits, and it replaces the constant sign bits of the unreset delay lines r1_q, r2_q and pf_q by constants and renames their other bits"
+registers = ["u_solver.fdz2_q*", "u_solver.fdx2_q*"]
+reason = "Yosys maps the delay lines fdz2_q (eight words) and fdx2_q (nine words) as memories and renames their bits"
 
 # ============================================================================
 # Crossings

@@ -18,11 +18,9 @@ standard-cell density in green, TopMetal2 trunks hatched (VDD red, VSS blue), pi
 
 The targets are the specification's limits (signoff/dmi.limits.toml). The RTL is frozen at
 commit f695e49, with later changes for reasons from reports and listed defects (9481151,
-f7bffc3, fed5c25, 575cd26, 660e039, be2a0e1, fa2d5c7, c540eff, 31e59a0, d5e9081, 39e73d2,
-bcb3407 and 854a08e, specification section 16).
-Rows that name r38 come from the synthesis and placement of 854a08e (run r38, whose later stages
-had not ended at this commit); 854a08e changes only which modules synthesis keeps as levels, not
-the function. The other figures come from run r37 unless a row names another run: the flow of commit 92cf311
+f7bffc3, fed5c25, 575cd26, 660e039, be2a0e1, fa2d5c7, c540eff, 31e59a0, d5e9081, 39e73d2 and
+bcb3407, specification section 16).
+The figures below come from run r37 unless a row names another run: the flow of commit 92cf311
 built the RTL of bcb3407 from a clean checkout, from synthesis to the views, and the whole `signoff
 run`, the strict antenna check and the other own checks ran on its final database
 (runs/r37-sram-diodes.rst). The figures of release 1.0 (commit 24a8756, run r24,
@@ -46,8 +44,8 @@ and the specification's uncertainty, on the parasitics that the sign-off command
 | antenna ratios, the SRAMs' own metal and gates included (own check) | met: the kit's antenna deck with each diode counted only from the metal that joins it finds no item in 31 rules on the final GDS (1,476 s); sign-off's `antenna` group passes | r37, 92cf311 |
 | group interval, two-lane equivalent <= 32,000 cycles | 28,716 (57,432 cycles with `LANES` = 1); a two-lane group of the lane unit bench takes 29,011 cycles | testbench throughput run, c540eff; sign-off's bench on bcb3407 gives the same 57,432 |
 | Newton step <= 32 cycles | holds: assertion in the solver, every testbench run | testbench, bcb3407 |
-| about 32,000 cells (specification ceiling 64,000, size check 96,000 without buffers and ties) | 96,479 cells after synthesis, 91,598 without buffers and ties; plan missed by a factor of three (r37, bcb3407: 97,809 and 92,833, size check passes; 115,340 cells in the final database, 1,206 of them antenna diodes) | r38, 854a08e |
-| starting utilisation 52%, strip of about 5:1 | met by the own utilisation check on the placed database: the synthesis of 854a08e fills 52.40% of the outline frozen at 52% (0.5 points allowed; bcb3407: 52.93%, r37); core 4,335.36 x 873.18 um (4.97:1); 58.91% after placement (r37: 62.81% after routing) | r38, 854a08e |
+| about 32,000 cells (specification ceiling 64,000, size check 96,000 without buffers and ties) | 97,809 cells after synthesis, 92,833 without buffers and ties (size check passes); plan missed by a factor of three; 115,340 cells in the final database, 1,206 of them antenna diodes | r37, 92cf311 |
+| starting utilisation 52%, strip of about 5:1 | missed by the own utilisation check: the synthesis of bcb3407 fills 52.93% of the outline frozen at 52% (0.5 points allowed; r32: 52.67%); core 4,335.36 x 873.18 um (4.97:1); 62.81% after routing | r37, 92cf311 |
 | full scan, eight chains | chain 0 the clk_acq flops (290), chains 1 to 7 the clk_core flops (1,604 or 1,605 each) | r37, 92cf311 (floorplan check, scan shift) |
 | signals on Metal1 to Metal5 | Metal2 to Metal5 | r37, 92cf311 (floorplan check) |
 | static IR drop <= 24 mV at 1.25 times virus power | own maps, steady virus window: 12.56 mV VDD, 12.62 mV VSS (r35: 12.35 and 12.64 mV); sign-off `ir` passes (6.68 and 6.53 mV at 1.0 times, 181 mW) | r37, 92cf311 |
@@ -83,10 +81,9 @@ checkout ran `make signoff` on the database of run r23 and then `signoff run sig
 
 What is open, with its figure:
 
-- Utilisation: the synthesis of bcb3407 (97,809 cells) filled 52.93% of the outline frozen at
-  52%, over the own check's 0.5 points (signoff/pending). The synthesis of 854a08e fills 52.40%,
-  and the own check passes on its placed database (r38); its layout, sign-off run and own checks
-  on the final database had not ended at this commit.
+- Utilisation: the synthesis of bcb3407 (97,809 cells) fills 52.93% of the outline frozen at
+  52%, over the own check's 0.5 points (signoff/pending); the outline stays as frozen, and the
+  design routes at 62.81%.
 - Mutants: 24 of 30 over all modules, 26 needed; control logic 17 of 20 passes (the draw of r35
   and r37, with one control survivor since r35 whose reason is in signoff/pending). No port sequence reaches the six
   survivors over all modules; each reason is in signoff/pending, and the sign-off proof left each
