@@ -47,6 +47,7 @@ r34    r35-clock-trim.rst       ECO stage (trial)   -0.298    -2.242    0.027   
 r35    r35-clock-trim.rst       sign-off (killed)   +0.018    0         0.031   0         --     1,709,245 um2
 r36    r35-clock-trim.rst       sign-off groups     +0.018    0         0.031   0         0      1,709,268 um2
 r37    r37-sram-diodes.rst      sign-off (open)     +0.030    0         0.032   0         0      1,711,779 um2
+r38    r38-synth-levels.rst     sign-off (fail)     -0.077    -0.727    0.034   0         --     1,685,227 um2
 =====  =======================  ==================  ========  ========  ======  ========  =====  =============
 
 The r01 figure is the unplaced netlist's; r03's is the solver alone after its clock tree and
@@ -64,4 +65,6 @@ at the start of its third per-corner round, where it stopped, and r34's its ECO 
 and r36 start from r33's routed database; r36 is r35's per-corner database through the
 ``eco_limits`` stage, with every sign-off group that reads the layout, DRC in a run of its own. r37 is the
 whole flow from a clean checkout with the SRAM pins' antenna diodes, and its figures are the whole
-sign-off run's.
+sign-off run's. r38 lays out the synthesis levels of 854a08e, whose starting utilisation is 52.40%,
+and its figures are sign-off's without ``drc``; its record also holds two other synthesis levels
+stopped after global route. The block returned to r37's RTL and synthesis at 5f919e1.

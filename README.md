@@ -68,7 +68,8 @@ kit's deck counts a diode that only a higher metal joins. The own `antenna_stric
 in for both: it runs the kit's deck with each diode counted only from the metal that joins it,
 on the final GDS with the macros' metal and gates, and passed on r37 with no item in 31 rules.
 Of the other own checks, the utilisation check fails (the RTL of bcb3407 synthesises to 52.93% of
-the frozen outline, 0.5 points from 52% allowed), and the others pass, among them the clock report (`clk_core` 0.190 ns at the slow
+the frozen outline, 0.5 points from 52% allowed; no synthesis tried in run r38 met it with setup
+met), and the others pass, among them the clock report (`clk_core` 0.190 ns at the slow
 corner, SRAM advance 0.500 to 0.586 ns). `make checks-selftest` passes. The hand-off views in views/
 and the figures of doc/integration.rst are r37's. Every ECO step of the flow ran in r37, the
 per-corner rounds' skip of a round that starts with no miss among them (rounds 3 and 4).
@@ -81,9 +82,13 @@ checkout ran `make signoff` on the database of run r23 and then `signoff run sig
 
 What is open, with its figure:
 
-- Utilisation: the synthesis of bcb3407 (97,809 cells) fills 52.93% of the outline frozen at
-  52%, over the own check's 0.5 points (signoff/pending); the outline stays as frozen, and the
-  design routes at 62.81%.
+- Utilisation: the target is missed. The synthesis of bcb3407 (97,809 cells) fills 52.93% of the
+  outline frozen at 52%, over the own check's 0.5 points (signoff/pending); the outline stays as
+  frozen, and the design routes at 62.81%. Three syntheses that merge some of the solver's modules
+  into the solver (run r38, runs/r38-synth-levels.rst) fill 52.31% to 52.40% and each loses
+  setup: the one laid out in full, with the integer-float converters merged (854a08e), misses
+  setup by 0.0766 ns at `u_solver/h_q` in sign-off, and the other two were 0.25 to 0.33 ns worse
+  than r37 at global route. The RTL and synthesis settings are r37's again (5f919e1).
 - Mutants: 24 of 30 over all modules, 26 needed; control logic 17 of 20 passes (the draw of r35
   and r37, with one control survivor since r35 whose reason is in signoff/pending). No port sequence reaches the six
   survivors over all modules; each reason is in signoff/pending, and the sign-off proof left each
